@@ -65,8 +65,9 @@ is cleared. Afterwards it is low only while the byte buffer is full.
 --------------------
 
 Each transfer on ``seq_tdata`` is one record, in the format below. A record
-with a match length of 0 is an end record, which closes a block that has
-literals after its last match.
+with a match length of 0 is an end record. It closes a block whose last
+position has no record of its own, and carries the literals since the last
+match, which may be none.
 
 =======  ==============  =========================================================
 Bits     Field           Meaning
@@ -142,7 +143,9 @@ Addr     Name        Type  Reset        Contents
 WINDOW_LOG limits the offsets of a frame to 2^WINDOW_LOG for values below 15,
 and to 32,752 otherwise. A write takes effect for each frame whose first
 position enters F0 after the acknowledging edge. A frame already started keeps
-the value it started with.
+the value it started with. A frame whose first beat is accepted before the write
+may still be waiting for F0, so software writes CONTROL while STATUS.IDLE is 1
+and before the first beat of the frame that is to use the new value.
 
 IDLE is 1 when no position is in the pipeline, the byte buffer holds no
 position that is waiting for issue, and both output FIFOs are empty.

@@ -30,7 +30,7 @@ The following table lists every size that verification or the flow depends on.
 =============================  ==========  ======================================
 Item                           Value       Note
 =============================  ==========  ======================================
-``LANES``                      4           verify lanes, 2 to 6; lane 0 is the repeat lane
+``LANES``                      2           verify lanes, 2 to 6; lane 0 is the repeat lane
 Hit lanes                      LANES-1     lanes 1 to LANES-1, newest hit first
 Rows x slots                   256 x 16    tag 8 bits, position 16 bits
 Head pointers                  256 x 4     flops
@@ -327,6 +327,9 @@ value follows the Zstandard rules with the repeat offsets rep[0..2], which are
 * ll > 0: off = rep[0], rep[1], rep[2] gives 1, 2, 3;
 * ll = 0: off = rep[1], rep[2], rep[0] - 1 gives 1, 2, 3;
 * otherwise the value is off + 3.
+
+Where two repeat offsets are equal, the first match in the order listed gives
+the value.
 
 After the record, rep[0] is off. A new offset shifts the others down
 (rep = off, rep[0], rep[1]). A repeat value moves the used offset to the front,

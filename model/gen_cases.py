@@ -27,6 +27,7 @@ from sandperch_mf_model import (  # noqa: E402
     BLOCK_SIZE,
     CONTROL,
     COUNTER_NAMES,
+    SLOTS,
     WMAX,
     Beat,
     CheckError,
@@ -138,6 +139,35 @@ def plant(rng, data, source, length):
     return start
 
 
+def newest_hit(data, position):
+    """The newest earlier position of a frame that the row table still holds
+    with the row and tag of position, or None."""
+    row, tag = hash_row_tag(data, position)
+    newer_inserts = 0
+    for earlier in range(position - 1, -1, -1):
+        earlier_row, earlier_tag = hash_row_tag(data, earlier)
+        if earlier_row != row:
+            continue
+        if earlier_tag == tag:
+            return earlier if newer_inserts < SLOTS else None
+        newer_inserts += 1
+    return None
+
+
+def plant_as_newest(rng, data, sources, length):
+    """Plant a copy from the first of sources that the copy finds as its newest
+    hit, because a single hit lane never takes an older one."""
+    tail = data[-1]
+    size = len(data)
+    for source in sources:
+        copy = plant(rng, data, source, length)
+        if newest_hit(data, copy) == source:
+            return source, copy
+        del data[size:]
+        data[-1] = tail
+    raise ValueError("no source is the newest hit of its copy")
+
+
 # ===========================================================================
 # Cases
 # ===========================================================================
@@ -214,13 +244,14 @@ def case_frames():
     start = stream.frame(random_bytes(rng, 20, avoid_zero=True) + bytearray(45))
     stream.expect(start + 21, 1, 44)
 
-    # Matches of exactly 16, 17, 18, 32 and 33 bytes
-    data = random_bytes(rng, 96)
+    # Matches of exactly 16, 17, 18, 32 and 33 bytes. The sources do not
+    # overlap, so that no earlier copy holds a newer hit on the same bytes.
+    data = random_bytes(rng, 136)
     repeat_offset = 1
-    for source, length in ((5, 16), (30, 17), (10, 32), (50, 33), (2, 18)):
+    for source, length in ((2, 16), (20, 17), (39, 32), (73, 33), (108, 18)):
         data += random_bytes(rng, 12)
         clear_of_repeat_lane(rng, data, stream.position, source, repeat_offset)
-        copy = plant(rng, data, source, length)
+        _, copy = plant_as_newest(rng, data, [source], length)
         stream.expect(stream.position + copy, copy - source, length)
         repeat_offset = copy - source
     data += random_bytes(rng, 24)
@@ -322,9 +353,11 @@ def case_rowtable():
         for index in range(len(sequence)):
             copy_of(original + index, 4)
 
-        # Whole region again, then its inserts found. The copy in between moves
-        # the repeat offset away from the original region, which would win a tie.
-        repeat = copy_of(original, len(region))
+        # Whole region again, then its inserts found. The region copy starts one
+        # byte early, because the copies above hold newer hits on its first
+        # position. The copy in between moves the repeat offset away from the
+        # original region, which would win a tie.
+        repeat = copy_of(original - 1, len(region) + 1) + 1
         copy_of(original + len(region) + 6, 5)
         for index in range(len(sequence)):
             copy_of(repeat + index, 4)
@@ -352,10 +385,10 @@ def case_latency():
         candidates = [index for index in range(max(1, len(data) - 2000), len(data) - 256)
                       if ((start + index) >> 4) % 8 == bank
                       and not any(used[index - 1 : index + length + 1])]
-        source = rng.choice(candidates)
-        clear_of_repeat_lane(rng, data, start, source, repeat_offset, alignment)
+        sources = rng.sample(candidates, len(candidates))
+        clear_of_repeat_lane(rng, data, start, sources[0], repeat_offset, alignment)
         used += [False] * (len(data) - len(used))
-        copy = plant(rng, data, source, length)
+        source, copy = plant_as_newest(rng, data, sources, length)
         used += [True] * (len(data) - len(used))
         used[source - 1 : source + length + 1] = [True] * (length + 2)
         stream.expect(start + copy, copy - source, length)

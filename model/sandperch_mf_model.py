@@ -10,7 +10,7 @@ from typing import NamedTuple
 # Sizes
 # ---------------------------------------------------------------------------
 
-LANES = 4
+LANES = 2
 ROWS = 256
 SLOTS = 16
 WMAX = 32752

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module mf_candidate_queue #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                      clk,
   input  logic                      reset,

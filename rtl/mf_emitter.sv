@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module mf_emitter #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -306,7 +306,9 @@ module mf_emitter #(
 
   // The last three match starts are kept with their age in issued positions.
   // Starts less than six positions behind the issuing position are skipped,
-  // and frame numbers tell whether B5 still works on the issuing frame.
+  // and frame numbers tell whether B5 still works on the issuing frame. The
+  // value holds for a position that continues the frame of the last issued
+  // one, which is every position except a first, whose repeat lane is empty.
   logic        start_valid  [3];
   logic [15:0] start_offset [3];
   logic [2:0]  start_age    [3];
@@ -375,7 +377,7 @@ module mf_emitter #(
     if (issue_frame != parse_frame) begin
       rep_offset_next = 16'd1;
     end
-    b0_rep_offset = b0_frame_first ? 16'd1 : rep_offset_next;
+    b0_rep_offset = rep_offset_next;
   end
 
   // ===========================================================================

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module mf_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        reset,

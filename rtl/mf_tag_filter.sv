@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module mf_tag_filter #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                      clk,
   input  logic                      reset,

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module mf_window #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                      clk,
   input  logic                      reset,
@@ -69,6 +69,7 @@ module mf_window #(
   logic         b2_valid;
   logic         b3_valid;
   logic [15:0]  b1_pos;
+  logic [3:0]   b1_shift;
   position_t    b1_position;
   position_t    b2_position;
   position_t    b3_position;
@@ -80,11 +81,15 @@ module mf_window #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      b1_pos   <= 16'd0;
       b1_valid <= 1'b0;
       b2_valid <= 1'b0;
       b3_valid <= 1'b0;
       b4_valid <= 1'b0;
     end else begin
+      if (b0_issue) begin
+        b1_pos <= b0_pos;
+      end
       b1_valid <= b0_issue;
       b2_valid <= b1_valid;
       b3_valid <= b2_valid;
@@ -93,21 +98,22 @@ module mf_window #(
   end
 
   always_ff @(posedge clk) begin
-    b1_pos       <= b0_pos;
     b1_position  <= {b0_pos[2:0], b0_frame_first, b0_frame_last, b0_block_last, b0_can_start, b0_clip};
     b2_position  <= b1_position;
     b3_position  <= b2_position;
     b4_position  <= b3_position;
+    b1_shift     <= b0_pos[3:0];
     b1_cur_lines <= b0_cur_lines;
     b2_cur_bytes <= b1_cur_bytes;
     b3_cur_bytes <= b2_cur_bytes;
     b4_cur_bytes <= b3_cur_bytes;
   end
 
-  // current bytes from x
+  // Current bytes from x. The rotate has its own copy of x[3:0] to keep its
+  // fanout off the repeat source path.
   always_comb begin
     for (int i = 0; i < 17; i++) begin
-      b1_cur_bytes[8*i +: 8] = b1_cur_lines[8*({1'b0, b1_pos[3:0]} + 5'(i)) +: 8];
+      b1_cur_bytes[8*i +: 8] = b1_cur_lines[8*({1'b0, b1_shift} + 5'(i)) +: 8];
     end
   end
 
@@ -139,7 +145,9 @@ module mf_window #(
   logic        writer_request_next;
   logic        writer_grant;
 
-  assign rep_source    = b0_pos - b0_rep_offset;
+  // Within a frame x follows the last issued position, so the repeat source
+  // is formed from registers. A first position has limit 0 and no repeat lane.
+  assign rep_source    = b1_pos + 16'd1 - b0_rep_offset;
   assign rep_in_window = (b0_rep_offset != 16'd0) & (b0_rep_offset <= {1'b0, b0_limit});
 
   always_comb begin
@@ -358,8 +366,8 @@ module mf_window #(
       bank_collision = writer_bank & (b1_mask0[0] | b1_mask1[0]);
     end
     for (int l = 1; l < LANES; l++) begin
-      for (int k = 0; k < l; k++) begin
-        if (grant[l] & grant[k]) begin
+      for (int k = 0; k < LANES; k++) begin
+        if ((k < l) & grant[l] & grant[k]) begin
           bank_collision = bank_collision | ((b1_mask0[l] | b1_mask1[l]) & (b1_mask0[k] | b1_mask1[k]));
         end
       end

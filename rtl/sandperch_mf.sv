@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module sandperch_mf #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
