@@ -56,7 +56,8 @@ including one with ``in_tlast``. The bytes of that beat beyond its
 breaks these rules gives undefined output for its frame and the next.
 
 ``in_tready`` stays low for at least 128 cycles after reset, while the row table
-is cleared. Afterwards it is low only while the byte buffer is full.
+is cleared. Afterwards it is low while the byte buffer has no free slot for the
+next beat, and for at most two cycles after a slot frees.
 
 3. Output streams
 =================

@@ -1,5 +1,5 @@
 // ===========================================================================
-// mf_candidate_queue.sv : candidate queue and B0 issue
+// mf_candidate_queue.sv : candidate queue and B0 decision
 // ===========================================================================
 
 module mf_candidate_queue #(
@@ -141,7 +141,7 @@ module mf_candidate_queue #(
     !ring_push || ring_pop || (ring_count < 4'd15));
 
   // ---------------------------------------------------------------------------
-  // B0 issue
+  // B0 decision
   // ---------------------------------------------------------------------------
 
   // The lookup register bypasses an empty queue

@@ -105,36 +105,36 @@ module mf_ingress #(
   // ---------------------------------------------------------------------------
 
   logic [11:0] b0_next_line;
-  logic        issued;
-  logic [15:0] issued_pos;
-  logic        issued_frame_last;
+  logic        taken;
+  logic [15:0] taken_pos;
+  logic        taken_frame_last;
   logic [11:0] writer_line_d1;
   logic [11:0] writer_line_d2;
   logic [11:0] keep_line;
   logic [4:0]  buffer_fill;
   logic        ready_next;
 
-  // The next line at B0 follows the issue one cycle late, which keeps a
-  // line one cycle longer and is safe.
+  // The next line at B0 follows B0 by one cycle, which keeps a line one
+  // cycle longer and is safe.
   always_ff @(posedge clk) begin
     if (reset) begin
-      issued         <= 1'b0;
+      taken          <= 1'b0;
       b0_next_line   <= '0;
       writer_line_d1 <= '0;
       writer_line_d2 <= '0;
     end else begin
-      issued         <= b0_issue;
+      taken          <= b0_issue;
       writer_line_d1 <= writer_line;
       writer_line_d2 <= writer_line_d1;
-      if (issued) begin
-        b0_next_line <= issued_pos[15:4] + 12'(issued_frame_last ? issued_pos[3] : &issued_pos[3:0]);
+      if (taken) begin
+        b0_next_line <= taken_pos[15:4] + 12'(taken_frame_last ? taken_pos[3] : &taken_pos[3:0]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_pos        <= b0_pos;
-    issued_frame_last <= b0_frame_last;
+    taken_pos        <= b0_pos;
+    taken_frame_last <= b0_frame_last;
   end
 
   assign keep_line   = ($signed(12'(b0_next_line - writer_line_d2)) < 0) ? b0_next_line : writer_line_d2;
@@ -360,7 +360,7 @@ module mf_ingress #(
   assert property (@(posedge clk) disable iff (reset)
     !handshake || (buffer_fill < 5'd16));
 
-  // Current lines of an issued position are kept
+  // Current lines of a taken position are kept
   assert property (@(posedge clk) disable iff (reset)
     !b0_issue || ((b0_line_age < 12'd8) && (b0_line_1_age < 12'd8)));
 
