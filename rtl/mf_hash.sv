@@ -39,7 +39,7 @@ module mf_hash (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // F0 partial products
+  // F0 partial products and first carry-save level
   // ---------------------------------------------------------------------------
 
   // 2654435761 in signed digits: 2^0 - 2^4 - 2^6 + 2^9 - 2^11 - 2^15 - 2^19
@@ -48,7 +48,6 @@ module mf_hash (
   logic [31:0] word;
   logic [31:0] product_row [12];
   logic [31:0] level_1 [8];
-  logic [31:0] level_2 [6];
 
   assign word = f0_bytes;
 
@@ -70,14 +69,6 @@ module mf_hash (
       carry_save(product_row[3*group], product_row[3*group+1], product_row[3*group+2]);
   end
 
-  for (genvar group = 0; group < 2; group++) begin : g_level_2
-    assign {level_2[2*group+1], level_2[2*group]} =
-      carry_save(level_1[3*group], level_1[3*group+1], level_1[3*group+2]);
-  end
-
-  assign level_2[4] = level_1[6];
-  assign level_2[5] = level_1[7];
-
   // ---------------------------------------------------------------------------
   // F1 sum
   // ---------------------------------------------------------------------------
@@ -87,7 +78,8 @@ module mf_hash (
   logic        f1_frame_first;
   logic [14:0] f1_limit;
   logic [4:0]  f1_block_room;
-  logic [31:0] f1_row [6];
+  logic [31:0] f1_row [8];
+  logic [31:0] level_2 [6];
   logic [31:0] level_3 [4];
   logic [31:0] level_4 [3];
   logic [31:0] level_5 [2];
@@ -107,13 +99,22 @@ module mf_hash (
     f1_frame_first <= f0_frame_first;
     f1_limit       <= f0_limit;
     f1_block_room  <= f0_block_room;
-    for (int row = 0; row < 6; row++) begin
-      f1_row[row] <= level_2[row];
+    for (int row = 0; row < 8; row++) begin
+      f1_row[row] <= level_1[row];
     end
   end
 
-  assign {level_3[1], level_3[0]} = carry_save(f1_row[0], f1_row[1], f1_row[2]);
-  assign {level_3[3], level_3[2]} = carry_save(f1_row[3], f1_row[4], f1_row[5]);
+  // The byte read leaves F0 room for one carry-save level only
+  for (genvar group = 0; group < 2; group++) begin : g_level_2
+    assign {level_2[2*group+1], level_2[2*group]} =
+      carry_save(f1_row[3*group], f1_row[3*group+1], f1_row[3*group+2]);
+  end
+
+  assign level_2[4] = f1_row[6];
+  assign level_2[5] = f1_row[7];
+
+  assign {level_3[1], level_3[0]} = carry_save(level_2[0], level_2[1], level_2[2]);
+  assign {level_3[3], level_3[2]} = carry_save(level_2[3], level_2[4], level_2[5]);
   assign {level_4[1], level_4[0]} = carry_save(level_3[0], level_3[1], level_3[2]);
   assign level_4[2] = level_3[3];
   assign {level_5[1], level_5[0]} = carry_save(level_4[0], level_4[1], level_4[2]);

@@ -35,3 +35,41 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
+
+# Port budgets in scan shift
+# The specification fixes the functional budgets only. In shift the scan ports
+# get 40% of the 10 ns period, and the functional ports keep their budgets.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "seq_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "lit_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 0.50]
