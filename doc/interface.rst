@@ -56,8 +56,8 @@ including one with ``in_tlast``. The bytes of that beat beyond its
 breaks these rules gives undefined output for its frame and the next.
 
 ``in_tready`` stays low for at least 128 cycles after reset, while the row table
-is cleared. Afterwards it is low while the byte buffer has no free slot for the
-next beat, and for at most two cycles after a slot frees.
+is cleared. Afterwards it is low while fewer than two of the byte buffer's 16
+beat slots are free, and for at most three cycles after slots free.
 
 3. Output streams
 =================

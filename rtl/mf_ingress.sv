@@ -51,6 +51,9 @@ module mf_ingress #(
   logic        in_tready_q;
   logic        handshake;
   logic [12:0] write_beat;
+  logic [15:0] slot_open;
+  logic        room_accept;
+  logic        room_idle;
 
   assign in_tready = in_tready_q;
   assign handshake = in_tvalid & in_tready_q;
@@ -80,7 +83,7 @@ module mf_ingress #(
 
     mf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (handshake & (write_beat[3:0] == 4'(slot))),
+      .enable      (in_tvalid & slot_open[slot]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -140,18 +143,30 @@ module mf_ingress #(
   assign keep_line   = ($signed(12'(b0_next_line - writer_line_d2)) < 0) ? b0_next_line : writer_line_d2;
   assign buffer_fill = write_beat[4:0] - {keep_line[3:0], 1'b0};
 
-  // The ready flop samples the raw pin so that it falls at the first edge
-  // that sees rst_n low. An accepted beat takes one more slot.
-  always_comb begin
-    if (handshake) begin
-      ready_next = buffer_fill < 5'd15;
-    end else begin
-      ready_next = buffer_fill < 5'd16;
-    end
+  // in_tvalid arrives late, so the room for the next beat is registered one
+  // cycle ahead, taking the beat of that cycle as accepted, and the pin only
+  // selects between the two cases. The ready flop samples the raw rst_n so
+  // that it falls at the first edge that sees it low.
+  always_ff @(posedge clk) begin
+    room_accept <= ~reset & clear_done & (buffer_fill < 5'd14);
+    room_idle   <= ~reset & clear_done & (buffer_fill < 5'd15);
   end
 
+  assign ready_next = handshake ? room_accept : room_idle;
+
   always_ff @(posedge clk) begin
-    in_tready_q <= rst_n & ~reset & clear_done & ready_next;
+    in_tready_q <= rst_n & ~reset & ready_next;
+  end
+
+  // Slot enables for the next cycle: ready and the slot of the next beat
+  for (genvar slot = 0; slot < 16; slot++) begin : g_open
+    always_ff @(posedge clk) begin
+      if (handshake) begin
+        slot_open[slot] <= rst_n & ~reset & room_accept & (write_beat[3:0] + 4'd1 == 4'(slot));
+      end else begin
+        slot_open[slot] <= rst_n & ~reset & room_idle & (write_beat[3:0] == 4'(slot));
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -359,6 +374,10 @@ module mf_ingress #(
   // A beat never overwrites a kept line
   assert property (@(posedge clk) disable iff (reset)
     !handshake || (buffer_fill < 5'd16));
+
+  // The slot enables follow ready and the beat counter
+  assert property (@(posedge clk) disable iff (reset)
+    slot_open == (in_tready_q ? (16'd1 << write_beat[3:0]) : 16'd0));
 
   // Current lines of a taken position are kept
   assert property (@(posedge clk) disable iff (reset)
