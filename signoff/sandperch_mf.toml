@@ -36,6 +36,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched into eight chains after global placement"
 
+# Scan ports in function
+# scan_en is held low and the chains are idle, so the scan ports take the
+# north edge's register-port budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
 # Port budgets in scan shift
 # The specification fixes the functional budgets only. In shift the scan ports
 # get 40% of the 10 ns period, and the functional ports keep their budgets.

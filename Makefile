@@ -1,0 +1,114 @@
+# =============================================================================
+# Makefile : sandperch_mf build, flow and checks
+# =============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 8
+
+WORK_HOME    := $(CURDIR)/build/flow
+RESULTS      := $(WORK_HOME)/results/asap7/sandperch_mf/$(FLOW_VARIANT)
+REPORTS      := $(WORK_HOME)/reports/asap7/sandperch_mf/$(FLOW_VARIANT)
+LOGS         := $(WORK_HOME)/logs/asap7/sandperch_mf/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS with '=', so it is given here. DFFHQx4 has
+# no scan twin and must stay out of the netlist. The RVT XOR, XNOR and half
+# adder arcs of the fast library differ from the slow one, which leaves those
+# cells without fast-corner delays when both corners are loaded.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
+                XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R HAxp5_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) \
+       FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+OPENROAD = openroad -no_init -no_splash -exit
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+
+RTL_FILES      := $(or $(VERILOG_FILES),$(wildcard rtl/*.sv))
+SDC_FILES      := constraints/sandperch_mf_func.sdc constraints/sandperch_mf_shift.sdc
+SETTINGS       := flow/config.mk
+FLOORPLAN_TCL  := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl
+MACRO_TCL      := flow/macro_place.tcl
+PDN_TCL        := flow/pdn.tcl
+SCAN_TCL       := flow/scan_stitch.tcl
+SUPPLY_TCL     := flow/connect_supplies.tcl
+
+# =============================================================================
+# Stages
+# =============================================================================
+# Each stage database depends on the one before it and on its own scripts, and
+# ORFS runs just that step, so a change restarts the flow where it matters.
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-placed clean-flow
+
+all: place
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SDC_FILES) $(SETTINGS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) synth
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_TCL) $(SETTINGS)
+	$(ORFS) do-2_1_floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(MACRO_TCL)
+	$(ORFS) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(PDN_TCL)
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
+
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_4_floorplan_pdn.odb $(SCAN_TCL)
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS) do-3_2_place_iop
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(SUPPLY_TCL)
+	$(ORFS) do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(SUPPLY_TCL)
+	$(ORFS) do-3_4_place_resized
+
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_5_place_dp.odb
+
+# =============================================================================
+# Checks
+# =============================================================================
+# CI runs the flow through global placement and then both checks.
+
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-placed check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+
+# One session for each mode, since constraints read in one session add up.
+check-placed:
+	@status=0; \
+	for sdc in $(SDC_FILES); do \
+	  PLACED_DB=$(CHECK_DB) SDC_FILE=$$sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/check_placed.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan:
+	PLACED_DB=$(CHECK_DB) SYNTH_DB=$(RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/sandperch_mf/$(FLOW_VARIANT)
