@@ -40,46 +40,67 @@ PDN_TCL        := flow/pdn.tcl
 SCAN_TCL       := flow/scan_stitch.tcl
 SUPPLY_TCL     := flow/connect_supplies.tcl
 
+# Content stamps
+# A fresh checkout gives every file a new date, so each stage depends on a
+# stamp of its inputs' content, which is rewritten only when that changes.
+STAMPS := $(WORK_HOME)/stamps
+
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILES) $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_TCL) $(SETTINGS) FORCE ; $(stamp)
+$(STAMPS)/macro.sha: $(MACRO_TCL) FORCE ; $(stamp)
+$(STAMPS)/pdn.sha: $(PDN_TCL) FORCE ; $(stamp)
+$(STAMPS)/scan.sha: $(SCAN_TCL) FORCE ; $(stamp)
+$(STAMPS)/supply.sha: $(SUPPLY_TCL) FORCE ; $(stamp)
+
+FORCE:
+
 # =============================================================================
 # Stages
 # =============================================================================
-# Each stage database depends on the one before it and on its own scripts, and
-# ORFS runs just that step, so a change restarts the flow where it matters.
+# Each stage database depends on the one before it and on the stamp of its own
+# scripts, and ORFS runs just that step, so a change restarts the flow where
+# it matters.
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-placed clean-flow
+.PHONY: all synth floorplan place ci-flow check-floorplan check-placed clean-flow FORCE
 
 all: place
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(RTL_FILES) $(SDC_FILES) $(SETTINGS)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
 	$(ORFS) synth
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_TCL) $(SETTINGS)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-2_1_floorplan
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(MACRO_TCL)
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/macro.sha
 	$(ORFS) do-2_2_floorplan_macro
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(PDN_TCL)
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.sha
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 
-$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_4_floorplan_pdn.odb $(SCAN_TCL)
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_4_floorplan_pdn.odb $(STAMPS)/scan.sha
 	$(ORFS) do-3_1_place_gp_skip_io
 
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(ORFS) do-3_2_place_iop
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(SUPPLY_TCL)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(STAMPS)/supply.sha
 	$(ORFS) do-3_3_place_gp
 
-$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(SUPPLY_TCL)
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/supply.sha
 	$(ORFS) do-3_4_place_resized
 
 $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb
@@ -109,6 +130,25 @@ check-placed:
 check-floorplan:
 	PLACED_DB=$(CHECK_DB) SYNTH_DB=$(RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+# The function checks and the flow run side by side: 6 cores for sign-off's
+# simulations and NUM_CORES for ORFS.
+
+SIGNOFF := signoff run signoff/sandperch_mf.toml
+
+.PHONY: ci ci-function ci-placed
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-placed
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
+
+ci-placed: ci-flow
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 2 --out build/signoff/ci-early
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/sandperch_mf/$(FLOW_VARIANT)
