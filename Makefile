@@ -18,7 +18,7 @@ LOGS         := $(WORK_HOME)/logs/asap7/sandperch_mf/$(FLOW_VARIANT)
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
                 XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R HAxp5_ASAP7_75t_R
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) \
        FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -135,7 +135,8 @@ check-floorplan:
 # Continuous integration
 # =============================================================================
 # The function checks and the flow run side by side: 6 cores for sign-off's
-# simulations and NUM_CORES for ORFS.
+# simulations and NUM_CORES for ORFS. ORFS runs its steps one at a time, since
+# some of its targets copy the result of another.
 
 SIGNOFF := signoff run signoff/sandperch_mf.toml
 
