@@ -114,7 +114,8 @@ follows from the sequence of positions alone.
 A request is taken at every edge that samples ``cfg_req`` high, with
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` sampled at the same edge. It is
 answered at the next edge by ``cfg_ack`` high for one cycle, with
-``cfg_rdata`` for a read. A request may be taken at every edge. Unmapped
+``cfg_rdata``, which holds the register's value before that edge for a read and
+for a write alike. A request may be taken at every edge. Unmapped
 addresses read as 0, ignore writes and are acknowledged.
 
 A request sampled at an edge at which ``rst_n`` is low is void and gets no
@@ -149,7 +150,8 @@ may still be waiting for F0, so software writes CONTROL while STATUS.IDLE is 1
 and before the first beat of the frame that is to use the new value.
 
 IDLE is 1 when no position is in the pipeline, the byte buffer holds no
-position that is waiting for issue, and both output FIFOs are empty.
+position that is waiting for issue, and both output FIFOs are empty. Literal
+bytes that wait in the packer for the rest of their beat do not count.
 
 The counters are 32 bits and wrap. A write loads the written value. When a
 write and an increment meet at one edge, the write wins and the increment is
