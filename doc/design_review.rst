@@ -14,39 +14,85 @@ Each finding below that showed a fault is listed with its failing case, its
 severity, the fix in the specification and the bench run or check that covers
 it. Bench runs are named by their plusargs (``+test=NAME``).
 
-=====  =========================================================================  ========  ==========================================================================  ===============================================
-Ref    Failing case                                                               Severity  Fix                                                                         Covered by
-=====  =========================================================================  ========  ==========================================================================  ===============================================
-R1     A 16-byte match with a mismatch at x+16 stayed open until the repeat       serious   Each lane compares 17 bytes; a match closes at its own parse unless all 17  ``latency`` (16-byte matches), ``frames``
-       lane at x+16, which needs bytes up to x+31; never closed if input                agree; B0 issues when byte x+16 is present (specification 2.6, 3.4).
-       paused.
-R2     The last beat of a frame released up to 24 positions, so a 4-byte match   serious   No match starts at a position whose 17-byte window crosses the frame end   ``latency`` (frame-end matches), ``frames``
-       among the last bytes was valid 27 to 29 cycles later.                            (specification 2.1, 3.3).
-R3     Row-buffer write-back issued one stage early read and wrote one row at     serious   Write-back of the row of F3 with the buffer's dirty slots and its own       ``rowtable``, ``frames``; model assertion on a
-       one edge with period-2 rows, and lost slots with A,B,B and A,A,X,X.              slot, from flops (specification 4.1).                                       same-word read and write
-R4     The repeat lane was not held to the frame: a frame opening with a zero    serious   Window rule on the repeat offset; repeat offsets 1, 4, 8 and no open match  ``frames`` (zero run across a boundary, chained
-       run matched the previous frame; the first frame read unwritten lines.            at every frame start (specification 2.5, 5.1).                              match into a frame end, first frame repeats)
-R5     The shipped window-bank model ORs a write into the old word.              serious   Project models of both macros with a plain overwrite and X on a same-word   ``workload`` (longer than 32 KiB), ``blocks``
-                                                                                        read and write.
-R6     The byte buffer let a written line leave before B0 used it, so the        serious   The buffer keeps lines from the older of B0's line and the writer's line   ``workload`` (input always valid); RTL
-       input ran ahead of the window.                                                   two cycles back; ``in_tready`` follows that span (specification 4.4).       assertion on every buffer read
-R7     Two-entry output buffers against an 8 to 9 cycle credit loop gave 0.25    serious   10-entry FIFOs with credits reserved at B0 (specification 3.6).             ``workload`` (positions_per_cycle), ``backpressure``
-       positions per cycle.
-R8     With a registered reset, ``in_tready`` and ``cfg_ack`` stayed high one    serious   Port flops take ``rst_n`` from the pin; a handshake at the reset edge is   ``reset``
-       cycle after ``rst_n`` was sampled low.                                           void; ports stay closed until the row table is clear (interface 5).
-m1     Cleared slots and duplicate offsets in zero runs wasted lanes.            minor     Duplicate rule in the tag filter; a hit equal to the repeat offset leaves   ``frames`` (zero run after reset), model records
-                                                                                        its lane empty (specification 2.4).
-m2     Stale slots (cleared, or aliased after 64 KiB) can reach a lane.          minor     None needed: lanes compare real bytes, so they cost a lane only.            Not run: a frame over 64 KiB exceeds the bench
-                                                                                                                                                                    time budget
-m3     Back-to-back beats after idle put the front half in the latency count.    minor     Superseded by S2.                                                           ``latency`` (first three beats back to back)
-S1     A frame of 256 KiB of zeros gives one match longer than Zstandard         serious   Frames are cut into 32,768-byte blocks; no match or literal run crosses a   ``blocks``
-       allows; the continuation after a split has literal length 0 and the              block end, the end is marked on both streams, and the continuation is
-       offset of repeat offset 0, so the receiver's repeat offsets drift.               coded by the normal rules (specification 5.4).
-S2     At a frame start with beats 0, 1 and 2 back to back, position 7's record  serious   Ten stages from F0 to B5: hit selection merged into B0 with a queue        ``latency`` (frame-start matches)
-       was valid 19 cycles after beat 2 with the plan's 13 stages.                      bypass, and the bank address registers removed (specification 3.1, 3.3).
-S3     ``seq_tvalid`` and ``lit_tvalid`` on the registered reset stayed high     serious   Both flops take ``rst_n`` from the pin (specification 6.2).                 ``reset`` (no output transfer at the second
-       after the reset edge, so a record could transfer during reset.                                                                                               reset edge)
-=====  =========================================================================  ========  ==========================================================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 16-byte match with a mismatch at x+16 stayed open until the repeat lane at x+16, which needs bytes up to x+31, and never closed if the input paused.
+     - serious
+     - Each lane compares 17 bytes. A match closes at its own parse unless all 17 agree, and B0 issues when byte x+16 is present (specification 2.6, 3.4).
+     - ``latency`` (16-byte matches), ``frames``
+   * - R2
+     - The last beat of a frame released up to 24 positions, so a 4-byte match among the last bytes was valid 27 to 29 cycles later.
+     - serious
+     - No match starts at a position whose 17-byte window crosses the frame end (specification 2.1, 3.3).
+     - ``latency`` (frame-end matches), ``frames``
+   * - R3
+     - A row-buffer write-back issued one stage early read and wrote one row at one edge with period-2 rows, and lost slots with rows A,B,B and A,A,X,X.
+     - serious
+     - The write-back carries the row of F3, with the buffer's dirty slots and its own slot, from flops (specification 4.1).
+     - ``rowtable``, ``frames``; the macro model's assertion on a same-word read and write
+   * - R4
+     - The repeat lane was not held to the frame: a frame opening with a zero run matched into the previous frame, and the first frame read unwritten lines.
+     - serious
+     - The window rule applies to the repeat offset, and every frame starts with repeat offsets 1, 4 and 8 and no open match (specification 2.5, 5.1).
+     - ``frames`` (zero run across a boundary, chained match into a frame end, first frame starting with repeats)
+   * - R5
+     - The shipped window-bank model ORs a write into the old word.
+     - serious
+     - Project models of both macros, with a plain overwrite and X on a same-word read and write.
+     - ``workload`` (longer than 32 KiB), ``blocks``
+   * - R6
+     - The byte buffer let a written line leave before B0 used it, so the input ran ahead of the window.
+     - serious
+     - The buffer keeps lines from the older of B0's line and the writer's line two cycles back, and ``in_tready`` follows that span (specification 4.4).
+     - ``workload`` (input always valid); RTL assertions on every buffer read
+   * - R7
+     - Two-entry output buffers against an 8 to 9 cycle credit loop gave 0.25 positions per cycle.
+     - serious
+     - 10-entry FIFOs with credits reserved at B0 (specification 3.6).
+     - ``workload`` (positions_per_cycle), ``backpressure``
+   * - R8
+     - With a registered reset, ``in_tready`` and ``cfg_ack`` stayed high for one cycle after ``rst_n`` was sampled low.
+     - serious
+     - The port flops take ``rst_n`` from the pin, a handshake at the reset edge is void, and the ports stay closed until the row table is clear (interface 5).
+     - ``reset``
+   * - m1
+     - Cleared slots and duplicate offsets in zero runs wasted lanes.
+     - minor
+     - Duplicate rule in the tag filter; a hit equal to the repeat offset leaves its lane empty (specification 2.4).
+     - ``frames`` (zero run after reset), exact records from the model
+   * - m2
+     - Stale slots, cleared or aliased after 64 KiB, can reach a lane.
+     - minor
+     - None needed: lanes compare real bytes, so a stale slot costs a lane only.
+     - Not run: a frame over 64 KiB exceeds the bench's time budget
+   * - m3
+     - Back-to-back beats after idle put the front half in the latency count.
+     - minor
+     - Superseded by S2.
+     - ``latency`` (first three beats of a frame back to back)
+   * - S1
+     - A frame of 256 KiB of zeros gives one match longer than Zstandard allows. The continuation after a split has literal length 0 and the offset of repeat offset 0, so the receiver's repeat offsets drift from the emitter's.
+     - serious
+     - Frames are cut into 32,768-byte blocks. No match or literal run crosses a block end, the end is marked on both streams, and the continuation is coded by the normal rules (specification 5.4).
+     - ``blocks``
+   * - S2
+     - At a frame start with beats 0, 1 and 2 back to back, position 7's record was valid 19 cycles after beat 2 with the plan's 13 stages.
+     - serious
+     - Ten stages from F0 to B5: hit selection merged into B0 with a queue bypass, and the bank address registers removed (specification 3.1, 3.3).
+     - ``latency`` (frame-start matches in every bank)
+   * - S3
+     - ``seq_tvalid`` and ``lit_tvalid`` on the registered reset stayed high after the reset edge, so a record could transfer during reset.
+     - serious
+     - Both flops take ``rst_n`` from the pin (specification 6.2).
+     - ``reset`` (no output transfer at the second reset edge)
 
 2. Changes after the review
 ===========================
