@@ -22,7 +22,7 @@ modes' placed checks, the floorplan check and the early sign-off run.
    PASS  sdc          20 of 20 items passed, 278 s
    exit 0
 
-The run took 53 minutes while two other flows shared the machine; timing-driven
+The run took 53 minutes while two other flows ran on the machine; timing-driven
 global placement alone took 1,362 s. ``make place`` then continued the same
 database through resizing and detailed placement (8 threads).
 
