@@ -153,7 +153,7 @@ F0      Issue position x when bytes x..x+3 (or e) are present and the queue has 
 F1      Hash sum; row and tag register
 F2      Head pointer read, increment and write; row-buffer hit test; row-table read address; write-back of the row of F3
 F3      Row data from the macros or the row buffer; tag compare, window check and duplicate test; hit mask and slot positions register; row buffer takes the row with the new slot
-B0      Select the newest LANES-1 hits (from F3 directly, or from the queue head); issue x when byte x+16 (or e) is present and output credits allow; repeat offset; lane line addresses, writer line and current bytes into the bank request register
+B0      Select the newest LANES-1 hits (from F3 directly, or from the queue head); issue x when byte x+16 (or e) is present and output credits allow; repeat offset; lane line addresses, writer line and current bytes into the bank request register; writer data into the bank write-data register
 B1      Bank arbitration and request crossbar; the window macros sample address and write data at the end of B1
 B2      Macro read, return crossbar (8:1 bank mux or byte-buffer line) into the lane line registers
 B3      Rotate into the 17-byte lane data registers, with the current bytes
@@ -221,10 +221,12 @@ ahead of B0 (x+3 against x+16) with a beat of slack.
 
 Each position takes at most one record and at most one literal beat, so B0
 reserves one entry of each FIFO at issue, and B5 returns the entry it does not
-use. With the outputs always ready an entry is taken for at most one cycle, the
-credit returns one cycle after B5, and six positions (B0 to B5) are in flight,
-so eight entries sustain one position per cycle. Both FIFOs have 10 entries,
-including the output register that drives the port.
+use. The credit counters sit beside the issue logic, and the emitter sends the
+returns to them through a register, so a credit comes back one cycle after the
+entry is freed. With the outputs always ready an entry is taken for at most one
+cycle, the credit returns two cycles after B5, and six positions (B0 to B5) are
+in flight, so nine entries sustain one position per cycle. Both FIFOs have 10
+entries, including the output register that drives the port.
 
 4. Memories
 ===========

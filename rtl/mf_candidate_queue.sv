@@ -21,10 +21,12 @@ module mf_candidate_queue #(
   input  logic [LANES-2:0]          lookup_hit_valid,
   input  logic [16*(LANES-1)-1:0]   lookup_hit_pos,
 
-  input  logic                      b0_lookahead_ok,
-  input  logic [4:0]                b0_frame_room,
-  input  logic                      credit_ok,
+  input  logic [1:0]                lookahead_ok,
+  input  logic [9:0]                frame_room,
+  input  logic [1:0]                seq_release,
+  input  logic [1:0]                lit_release,
 
+  output logic [7:0]                head_pos,
   output logic                      b0_issue,
   output logic [15:0]               b0_pos,
   output logic                      b0_frame_first,
@@ -34,7 +36,10 @@ module mf_candidate_queue #(
   output logic [4:0]                b0_clip,
   output logic                      b0_can_start,
   output logic [LANES-2:0]          b0_hit_valid,
-  output logic [16*(LANES-1)-1:0]   b0_hit_pos
+  output logic [16*(LANES-1)-1:0]   b0_hit_pos,
+
+  output logic [15:0]               issued_pos,
+  output logic [2:0]                issued_frame
 );
 
   localparam int HITS  = LANES - 1;
@@ -141,23 +146,68 @@ module mf_candidate_queue #(
     !ring_push || ring_pop || (ring_count < 4'd15));
 
   // ---------------------------------------------------------------------------
+  // Output FIFO credits
+  // ---------------------------------------------------------------------------
+
+  // The emitter returns entries one cycle late through registered release
+  // counts, so the used counts here never fall below the FIFO contents.
+  localparam int FIFO_ENTRIES = 10;
+
+  logic       credit_ok;
+  logic [3:0] seq_used;
+  logic [3:0] lit_used;
+  logic [3:0] seq_used_next;
+  logic [3:0] lit_used_next;
+
+  assign seq_used_next = seq_used + 4'(b0_issue) - 4'(seq_release);
+  assign lit_used_next = lit_used + 4'(b0_issue) - 4'(lit_release);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seq_used  <= 4'd0;
+      lit_used  <= 4'd0;
+      credit_ok <= 1'b0;
+    end else begin
+      seq_used  <= seq_used_next;
+      lit_used  <= lit_used_next;
+      credit_ok <= (seq_used_next < 4'(FIFO_ENTRIES)) & (lit_used_next < 4'(FIFO_ENTRIES));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // B0 decision
   // ---------------------------------------------------------------------------
 
-  // The lookup register bypasses an empty queue
+  // The lookahead test runs for the head and for the lookup register at once,
+  // and head_valid only selects, to keep b0_issue shallow.
   logic [WIDTH-1:0] candidate;
-  logic             candidate_valid;
+  logic [4:0]       b0_frame_room;
   logic [4:0]       block_room;
 
-  assign candidate       = head_valid ? head_entry : lookup_entry;
-  assign candidate_valid = head_valid | lookup_valid;
+  assign head_pos      = head_entry[7:0];
+  assign candidate     = head_valid ? head_entry : lookup_entry;
+  assign b0_frame_room = head_valid ? frame_room[4:0] : frame_room[9:5];
 
   assign {b0_hit_pos, b0_hit_valid, block_room, b0_limit, b0_frame_first, b0_pos} = candidate;
 
-  assign b0_issue      = candidate_valid & b0_lookahead_ok & credit_ok;
+  assign b0_issue      = credit_ok & (head_valid ? lookahead_ok[0] : (lookup_valid & lookahead_ok[1]));
   assign b0_clip       = (b0_frame_room < block_room) ? b0_frame_room : block_room;
   assign b0_can_start  = b0_frame_room == 5'd17;
   assign b0_frame_last = b0_frame_room == 5'd1;
   assign b0_block_last = (block_room == 5'd1) | b0_frame_last;
+
+  // ---------------------------------------------------------------------------
+  // Last issued position and its frame
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued_pos   <= 16'd0;
+      issued_frame <= 3'd0;
+    end else if (b0_issue) begin
+      issued_pos   <= b0_pos;
+      issued_frame <= issued_frame + 3'(b0_frame_first);
+    end
+  end
 
 endmodule

@@ -9,12 +9,15 @@ module mf_emitter #(
   input  logic                  reset,
   input  logic                  rst_n,
 
-  // issue stage
-  input  logic                  b0_issue,
-  input  logic [2:0]            b0_pos_low,
-  input  logic                  b0_frame_first,
-  output logic [15:0]           b0_rep_offset,
-  output logic                  credit_ok,
+  // match starts for the repeat lane and FIFO credits
+  input  logic [2:0]            issued_low,
+  output logic [2:0]            start_valid,
+  output logic [47:0]           start_offset,
+  output logic [2:0]            start_settled,
+  output logic [8:0]            start_low,
+  output logic [2:0]            parse_frame,
+  output logic [1:0]            seq_release,
+  output logic [1:0]            lit_release,
 
   // position at B4
   input  logic                  b4_valid,
@@ -301,32 +304,20 @@ module mf_emitter #(
   end
 
   // ===========================================================================
-  // Repeat offset for B0
+  // Last match starts for the repeat lane
   // ===========================================================================
 
-  // The last three match starts are kept with their age in issued positions.
-  // Starts less than six positions behind the issuing position are skipped,
-  // and frame numbers tell whether B5 still works on the issuing frame. The
-  // value holds for a position that continues the frame of the last issued
-  // one, which is every position except a first, whose repeat lane is empty.
-  logic        start_valid  [3];
-  logic [15:0] start_offset [3];
-  logic [2:0]  start_age    [3];
-  logic [2:0]  issue_frame;
-  logic [2:0]  parse_frame;
-  logic [2:0]  issue_low;
-  logic [2:0]  new_age;
-  logic [15:0] rep_offset_next;
+  // The last three match starts are kept with the low bits of their
+  // position. A start is settled once the last issued position is five or
+  // more past it. Until then the distance is at most five, so three bits of
+  // position give it exactly, and the settled bit covers any distance after.
+  logic [15:0] offset_q  [3];
+  logic [2:0]  low_q     [3];
+  logic [2:0]  settled_now;
 
-  assign new_age = (b0_issue ? b0_pos_low : issue_low) - b5_pos_low;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_frame <= 3'd0;
-      issue_low   <= 3'd0;
-    end else if (b0_issue) begin
-      issue_frame <= issue_frame + {2'd0, b0_frame_first};
-      issue_low   <= b0_pos_low;
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      settled_now[e] = start_settled[e] | (3'(issued_low - low_q[e]) >= 3'd5);
     end
   end
 
@@ -340,45 +331,29 @@ module mf_emitter #(
 
   always_ff @(posedge clk) begin
     if (reset | (b5_valid & b5_frame_last)) begin
-      for (int e = 0; e < 3; e++) begin
-        start_valid[e] <= 1'b0;
-      end
+      start_valid   <= 3'd0;
+      start_settled <= 3'd0;
     end else if (start) begin
-      start_valid[0] <= 1'b1;
-      start_valid[1] <= start_valid[0];
-      start_valid[2] <= start_valid[1];
+      start_valid   <= {start_valid[1:0], 1'b1};
+      start_settled <= {settled_now[1:0], 1'b0};
+    end else begin
+      start_settled <= settled_now;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      start_offset[0] <= best_offset;
-      start_offset[1] <= start_offset[0];
-      start_offset[2] <= start_offset[1];
-      start_age[0]    <= new_age;
-      start_age[1]    <= (b0_issue & (start_age[0] != 3'd7)) ? start_age[0] + 3'd1 : start_age[0];
-      start_age[2]    <= (b0_issue & (start_age[1] != 3'd7)) ? start_age[1] + 3'd1 : start_age[1];
-    end else if (b0_issue) begin
-      for (int e = 0; e < 3; e++) begin
-        if (start_age[e] != 3'd7) begin
-          start_age[e] <= start_age[e] + 3'd1;
-        end
-      end
+      offset_q[0] <= best_offset;
+      offset_q[1] <= offset_q[0];
+      offset_q[2] <= offset_q[1];
+      low_q[0]    <= b5_pos_low;
+      low_q[1]    <= low_q[0];
+      low_q[2]    <= low_q[1];
     end
   end
 
-  always_comb begin
-    rep_offset_next = 16'd1;
-    for (int e = 2; e >= 0; e--) begin
-      if (start_valid[e] & (start_age[e] >= 3'd5)) begin
-        rep_offset_next = start_offset[e];
-      end
-    end
-    if (issue_frame != parse_frame) begin
-      rep_offset_next = 16'd1;
-    end
-    b0_rep_offset = rep_offset_next;
-  end
+  assign start_offset = {offset_q[2], offset_q[1], offset_q[0]};
+  assign start_low    = {low_q[2], low_q[1], low_q[0]};
 
   // ===========================================================================
   // Sequence FIFO
@@ -506,34 +481,18 @@ module mf_emitter #(
   assign lit_tlast  = lit_out[72];
 
   // ===========================================================================
-  // Credits
+  // Credit returns
   // ===========================================================================
 
-  // Each issued position holds one entry of each FIFO until B5 fills or
-  // returns it.
-  logic [3:0] seq_used;
-  logic [3:0] lit_used;
-  logic [3:0] seq_used_next;
-  logic [3:0] lit_used_next;
-
-  always_comb begin
-    seq_used_next = seq_used + {3'd0, b0_issue}
-                  - {3'd0, b5_valid & ~seq_push}
-                  - {3'd0, seq_out_valid & seq_tready};
-    lit_used_next = lit_used + {3'd0, b0_issue}
-                  - {3'd0, b5_valid & ~lit_push}
-                  - {3'd0, lit_out_valid & lit_tready};
-  end
-
+  // B5 returns the entry that a position does not fill, and the port returns
+  // one per transfer.
   always_ff @(posedge clk) begin
     if (reset) begin
-      seq_used  <= 4'd0;
-      lit_used  <= 4'd0;
-      credit_ok <= 1'b0;
+      seq_release <= 2'd0;
+      lit_release <= 2'd0;
     end else begin
-      seq_used  <= seq_used_next;
-      lit_used  <= lit_used_next;
-      credit_ok <= (seq_used_next <= 4'(BODY)) & (lit_used_next <= 4'(BODY));
+      seq_release <= {1'b0, b5_valid & ~seq_push} + {1'b0, seq_out_valid & seq_tready};
+      lit_release <= {1'b0, b5_valid & ~lit_push} + {1'b0, lit_out_valid & lit_tready};
     end
   end
 
@@ -564,6 +523,6 @@ module mf_emitter #(
   seq_fifo_room : assert property (@(posedge clk) disable iff (reset) !(seq_to_body & (seq_count == 4'(BODY))));
   lit_fifo_room : assert property (@(posedge clk) disable iff (reset) !(lit_to_body & (lit_count == 4'(BODY))));
   chain_on_repeat_lane : assert property (@(posedge clk) disable iff (reset)
-    !chain | (start_valid[0] & (lane_offset[0] == start_offset[0])));
+    !chain | (start_valid[0] & (lane_offset[0] == offset_q[0])));
 
 endmodule

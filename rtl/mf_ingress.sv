@@ -29,15 +29,18 @@ module mf_ingress #(
   output logic [14:0]               f0_limit,
   output logic [4:0]                f0_block_room,
 
+  input  logic [15:0]               probe_pos,
+  output logic [1:0]                probe_lookahead_ok,
+  output logic [9:0]                probe_frame_room,
+
   input  logic [15:0]               b0_pos,
   input  logic                      b0_issue,
   input  logic                      b0_frame_last,
-  output logic                      b0_lookahead_ok,
-  output logic [4:0]                b0_frame_room,
   output logic [255:0]              b0_cur_lines,
 
   input  logic [11:0]               writer_line,
   output logic [127:0]              writer_data,
+  output logic [127:0]              writer_next_data,
   input  logic [2*LANES*12-1:0]     splice_line,
   output logic [2*LANES*128-1:0]    splice_data
 );
@@ -271,18 +274,8 @@ module mf_ingress #(
   // B0 lookahead and frame room
   // ---------------------------------------------------------------------------
 
-  logic [3:0] b0_slot;
-  logic [3:0] b0_slot_1;
-  logic [3:0] b0_slot_2;
-  logic [2:0] b0_byte;
-  logic [4:0] b0_fill;
-  logic       b0_last_0;
-  logic       b0_last_1;
-  logic       b0_last_2;
-  logic [3:0] b0_room_0;
-  logic [4:0] b0_room_1;
-  logic [5:0] b0_room_2;
-  logic       b0_room_2_short;
+  // Both B0 candidates are tested, the queue head (probe 0) and the lookup
+  // register (probe 1), and the queue picks one after the test.
   logic [3:0] kept [16];
 
   function automatic logic [3:0] kept_count(input logic [7:0] keep);
@@ -297,34 +290,51 @@ module mf_ingress #(
     assign kept[slot] = kept_count(beat_keep[slot]);
   end
 
-  assign b0_slot   = b0_pos[6:3];
-  assign b0_slot_1 = b0_slot + 4'd1;
-  assign b0_slot_2 = b0_slot + 4'd2;
-  assign b0_byte   = b0_pos[2:0];
-  assign b0_fill   = write_beat[4:0] - b0_pos[7:3];
+  for (genvar probe = 0; probe < 2; probe++) begin : g_probe
+    logic [7:0]  pos;
+    logic [3:0]  slot_0;
+    logic [3:0]  slot_1;
+    logic [3:0]  slot_2;
+    logic [2:0]  first_byte;
+    logic [4:0]  fill;
+    logic        last_0;
+    logic        last_1;
+    logic        last_2;
+    logic [3:0]  room_0;
+    logic [4:0]  room_1;
+    logic [5:0]  room_2;
+    logic        room_2_short;
 
-  assign b0_last_0 = beat_last[b0_slot];
-  assign b0_last_1 = (b0_fill > 5'd1) & beat_last[b0_slot_1];
-  assign b0_last_2 = (b0_fill > 5'd2) & beat_last[b0_slot_2];
+    assign pos        = probe_pos[8*probe +: 8];
+    assign slot_0     = pos[6:3];
+    assign slot_1     = slot_0 + 4'd1;
+    assign slot_2     = slot_0 + 4'd2;
+    assign first_byte = pos[2:0];
+    assign fill       = write_beat[4:0] - pos[7:3];
 
-  // Byte x+16 present, or the frame's last beat is
-  assign b0_lookahead_ok = (b0_fill > 5'd2) | b0_last_0 | b0_last_1;
+    assign last_0 = beat_last[slot_0];
+    assign last_1 = (fill > 5'd1) & beat_last[slot_1];
+    assign last_2 = (fill > 5'd2) & beat_last[slot_2];
 
-  assign b0_room_0 = kept[b0_slot] - {1'b0, b0_byte};
-  assign b0_room_1 = 5'd8 + {1'b0, kept[b0_slot_1]} - {2'b0, b0_byte};
-  assign b0_room_2 = 6'd16 + {2'b0, kept[b0_slot_2]} - {3'b0, b0_byte};
+    // Byte x+16 present, or the frame's last beat is
+    assign probe_lookahead_ok[probe] = (fill > 5'd2) | last_0 | last_1;
 
-  assign b0_room_2_short = b0_last_2 & (b0_room_2 < 6'd17);
+    assign room_0 = kept[slot_0] - {1'b0, first_byte};
+    assign room_1 = 5'd8 + {1'b0, kept[slot_1]} - {2'b0, first_byte};
+    assign room_2 = 6'd16 + {2'b0, kept[slot_2]} - {3'b0, first_byte};
 
-  always_comb begin
-    if (b0_last_0) begin
-      b0_frame_room = {1'b0, b0_room_0};
-    end else if (b0_last_1) begin
-      b0_frame_room = b0_room_1;
-    end else if (b0_room_2_short) begin
-      b0_frame_room = 5'(b0_room_2);
-    end else begin
-      b0_frame_room = 5'd17;
+    assign room_2_short = last_2 & (room_2 < 6'd17);
+
+    always_comb begin
+      if (last_0) begin
+        probe_frame_room[5*probe +: 5] = {1'b0, room_0};
+      end else if (last_1) begin
+        probe_frame_room[5*probe +: 5] = room_1;
+      end else if (room_2_short) begin
+        probe_frame_room[5*probe +: 5] = 5'(room_2);
+      end else begin
+        probe_frame_room[5*probe +: 5] = 5'd17;
+      end
     end
   end
 
@@ -338,8 +348,9 @@ module mf_ingress #(
   assign b0_line   = b0_pos[15:4];
   assign b0_line_1 = b0_line + 12'd1;
 
-  assign b0_cur_lines = {line_data[b0_line_1[2:0]], line_data[b0_line[2:0]]};
-  assign writer_data  = line_data[writer_line[2:0]];
+  assign b0_cur_lines     = {line_data[b0_line_1[2:0]], line_data[b0_line[2:0]]};
+  assign writer_data      = line_data[writer_line[2:0]];
+  assign writer_next_data = line_data[3'(writer_line[2:0] + 3'd1)];
 
   for (genvar index = 0; index < SPLICES; index++) begin : g_splice
     assign splice_data[128*index +: 128] = line_data[splice_line[12*index +: 3]];

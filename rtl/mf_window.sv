@@ -20,11 +20,20 @@ module mf_window #(
   input  logic [LANES-2:0]          b0_hit_valid,
   input  logic [(LANES-1)*16-1:0]   b0_hit_pos,
   input  logic [255:0]              b0_cur_lines,
-  input  logic [15:0]               b0_rep_offset,
+  input  logic [15:0]               issued_pos,
+  input  logic [2:0]                issued_frame,
+
+  // last match starts from the parse
+  input  logic [2:0]                start_valid,
+  input  logic [47:0]               start_offset,
+  input  logic [2:0]                start_settled,
+  input  logic [8:0]                start_low,
+  input  logic [2:0]                parse_frame,
 
   // line writer
   output logic [11:0]               writer_line,
   input  logic [127:0]              writer_data,
+  input  logic [127:0]              writer_next_data,
 
   // byte-buffer lines for lanes
   output logic [LANES*24-1:0]       splice_line,
@@ -68,7 +77,6 @@ module mf_window #(
   logic         b1_valid;
   logic         b2_valid;
   logic         b3_valid;
-  logic [15:0]  b1_pos;
   logic [3:0]   b1_shift;
   position_t    b1_position;
   position_t    b2_position;
@@ -81,15 +89,11 @@ module mf_window #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      b1_pos   <= 16'd0;
       b1_valid <= 1'b0;
       b2_valid <= 1'b0;
       b3_valid <= 1'b0;
       b4_valid <= 1'b0;
     end else begin
-      if (b0_issue) begin
-        b1_pos <= b0_pos;
-      end
       b1_valid <= b0_issue;
       b2_valid <= b1_valid;
       b3_valid <= b2_valid;
@@ -130,6 +134,7 @@ module mf_window #(
   // B0 : lane requests into the bank request register
   // ===========================================================================
 
+  logic [15:0] rep_offset;
   logic [15:0] rep_source;
   logic        rep_in_window;
   logic [15:0] source        [LANES];
@@ -143,12 +148,28 @@ module mf_window #(
   logic        banked1_next  [LANES];
   logic        writer_request_now;
   logic        writer_request_next;
+  logic        writer_blocked_now;
+  logic        writer_blocked_next;
   logic        writer_grant;
+
+  // Repeat offset: the newest settled start of the frame at B0. While the
+  // parse still works on an earlier frame, none of its starts count.
+  always_comb begin
+    rep_offset = 16'd1;
+    for (int e = 2; e >= 0; e--) begin
+      if (start_valid[e] & (start_settled[e] | (3'(issued_pos[2:0] - start_low[3*e +: 3]) >= 3'd5))) begin
+        rep_offset = start_offset[16*e +: 16];
+      end
+    end
+    if (issued_frame != parse_frame) begin
+      rep_offset = 16'd1;
+    end
+  end
 
   // Within a frame x follows the last issued position, so the repeat source
   // is formed from registers. A first position has limit 0 and no repeat lane.
-  assign rep_source    = b1_pos + 16'd1 - b0_rep_offset;
-  assign rep_in_window = (b0_rep_offset != 16'd0) & (b0_rep_offset <= {1'b0, b0_limit});
+  assign rep_source    = issued_pos + 16'd1 - rep_offset;
+  assign rep_in_window = (rep_offset != 16'd0) & (rep_offset <= {1'b0, b0_limit});
 
   always_comb begin
     source[0]  = rep_source;
@@ -176,6 +197,24 @@ module mf_window #(
   assign writer_request_now  = b0_issue & (writer_line != b0_pos[15:4]);
   assign writer_request_next = b0_issue & ((writer_line + 12'd1) != b0_pos[15:4]);
 
+  // The repeat lane's hold on the writer's bank is decided here for both
+  // values of Lw, so that the writer grant in B1 is a single gate. It drives
+  // the bank enables and the write-data register beside the banks. The issue
+  // term is left out because the writer requests only for an issued position.
+  always_comb begin
+    logic [2:0] bank_now;
+    logic [2:0] bank_next;
+
+    bank_now            = writer_line[2:0];
+    bank_next           = writer_line[2:0] + 3'd1;
+    writer_blocked_now  = rep_in_window &
+                          ((banked0_now[0] & (line0[0][2:0] == bank_now)) |
+                           (banked1_now[0] & (line1[0][2:0] == bank_now)));
+    writer_blocked_next = rep_in_window &
+                          ((banked0_next[0] & (line0[0][2:0] == bank_next)) |
+                           (banked1_next[0] & (line1[0][2:0] == bank_next)));
+  end
+
   // bank request register
   logic        b1_request      [LANES];
   logic [15:0] b1_source       [LANES];
@@ -183,15 +222,18 @@ module mf_window #(
   logic [7:0]  b1_mask0        [LANES];
   logic [7:0]  b1_mask1        [LANES];
   logic        b1_writer_request;
+  logic        b1_writer_blocked;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       b1_writer_request <= 1'b0;
+      b1_writer_blocked <= 1'b0;
       for (int l = 0; l < LANES; l++) begin
         b1_request[l] <= 1'b0;
       end
     end else begin
       b1_writer_request <= writer_grant ? writer_request_next : writer_request_now;
+      b1_writer_blocked <= writer_grant ? writer_blocked_next : writer_blocked_now;
       for (int l = 0; l < LANES; l++) begin
         b1_request[l] <= request[l];
       end
@@ -218,6 +260,7 @@ module mf_window #(
   logic [7:0]  bank_we;
   logic [7:0]  bank_addr  [8];
   logic [127:0] bank_rdata [8];
+  logic [127:0] bank_wdata;
   logic [2:0]  dropped;
 
   assign writer_bank = 8'd1 << writer_line[2:0];
@@ -226,7 +269,7 @@ module mf_window #(
   always_comb begin
     grant[0]     = b1_request[0];
     bank_used    = b1_request[0] ? (b1_mask0[0] | b1_mask1[0]) : 8'd0;
-    writer_grant = b1_writer_request & ~|(bank_used & writer_bank);
+    writer_grant = b1_writer_request & ~b1_writer_blocked;
     if (writer_grant) begin
       bank_used = bank_used | writer_bank;
     end
@@ -265,9 +308,16 @@ module mf_window #(
       .ce    (bank_ce[b]),
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
-      .wdata (writer_data),
+      .wdata (bank_wdata),
       .rdata (bank_rdata[b])
     );
+  end
+
+  // The write data is registered from the byte buffer a cycle early, so the
+  // line that Lw moves to at this edge is taken when the writer is granted.
+  // The line is complete by then because it precedes the issued position.
+  always_ff @(posedge clk) begin
+    bank_wdata <= writer_grant ? writer_next_data : writer_data;
   end
 
   always_ff @(posedge clk) begin
@@ -303,7 +353,7 @@ module mf_window #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      b2_offset[l]  <= b1_pos - b1_source[l];
+      b2_offset[l]  <= issued_pos - b1_source[l];
       b2_shift[l]   <= b1_source[l][3:0];
       b2_line0[l]   <= b1_source[l][15:4];
       b2_line1[l]   <= b1_line1[l];
@@ -387,6 +437,8 @@ module mf_window #(
     end
   end
 
+  writer_grant_exact : assert property (@(posedge clk) disable iff (reset)
+    writer_grant == (b1_writer_request & ~(b1_request[0] & |((b1_mask0[0] | b1_mask1[0]) & writer_bank))));
   one_user_per_bank : assert property (@(posedge clk) disable iff (reset) bank_collision == 8'd0);
   banked_lines_written : assert property (@(posedge clk) disable iff (reset) bank_class_wrong == '0);
 

@@ -109,50 +109,62 @@ module sandperch_mf #(
   logic                  b0_can_start;
   logic [HITS-1:0]       b0_hit_valid;
   logic [16*HITS-1:0]    b0_hit_pos;
-  logic                  b0_lookahead_ok;
-  logic [4:0]            b0_frame_room;
+  logic [7:0]            head_pos;
+  logic [1:0]            probe_lookahead_ok;
+  logic [9:0]            probe_frame_room;
   logic [255:0]          b0_cur_lines;
-  logic [15:0]           b0_rep_offset;
-  logic                  credit_ok;
+  logic [15:0]           issued_pos;
+  logic [2:0]            issued_frame;
+
+  logic [2:0]            start_valid;
+  logic [47:0]           start_offset;
+  logic [2:0]            start_settled;
+  logic [8:0]            start_low;
+  logic [2:0]            parse_frame;
+  logic [1:0]            seq_release;
+  logic [1:0]            lit_release;
 
   logic [11:0]           writer_line;
   logic [127:0]          writer_data;
+  logic [127:0]          writer_next_data;
   logic [2*LANES*12-1:0] splice_line;
   logic [2*LANES*128-1:0] splice_data;
 
   mf_ingress #(
     .LANES (LANES)
   ) u_ingress (
-    .clk             (clk),
-    .reset           (reset),
-    .rst_n           (rst_n),
-    .test_enable     (scan_en),
-    .in_tdata        (in_tdata),
-    .in_tkeep        (in_tkeep),
-    .in_tlast        (in_tlast),
-    .in_tvalid       (in_tvalid),
-    .in_tready       (in_tready),
-    .cfg_window_log  (window_log),
-    .clear_done      (clear_done),
-    .front_empty     (front_empty),
-    .ingress_idle    (ingress_idle),
-    .queue_credit    (queue_credit),
-    .f0_valid        (f0_valid),
-    .f0_pos          (f0_pos),
-    .f0_bytes        (f0_bytes),
-    .f0_frame_first  (f0_frame_first),
-    .f0_limit        (f0_limit),
-    .f0_block_room   (f0_block_room),
-    .b0_pos          (b0_pos),
-    .b0_issue        (b0_issue),
-    .b0_frame_last   (b0_frame_last),
-    .b0_lookahead_ok (b0_lookahead_ok),
-    .b0_frame_room   (b0_frame_room),
-    .b0_cur_lines    (b0_cur_lines),
-    .writer_line     (writer_line),
-    .writer_data     (writer_data),
-    .splice_line     (splice_line),
-    .splice_data     (splice_data)
+    .clk                (clk),
+    .reset              (reset),
+    .rst_n              (rst_n),
+    .test_enable        (scan_en),
+    .in_tdata           (in_tdata),
+    .in_tkeep           (in_tkeep),
+    .in_tlast           (in_tlast),
+    .in_tvalid          (in_tvalid),
+    .in_tready          (in_tready),
+    .cfg_window_log     (window_log),
+    .clear_done         (clear_done),
+    .front_empty        (front_empty),
+    .ingress_idle       (ingress_idle),
+    .queue_credit       (queue_credit),
+    .f0_valid           (f0_valid),
+    .f0_pos             (f0_pos),
+    .f0_bytes           (f0_bytes),
+    .f0_frame_first     (f0_frame_first),
+    .f0_limit           (f0_limit),
+    .f0_block_room      (f0_block_room),
+    .probe_pos          ({lookup_pos[7:0], head_pos}),
+    .probe_lookahead_ok (probe_lookahead_ok),
+    .probe_frame_room   (probe_frame_room),
+    .b0_pos             (b0_pos),
+    .b0_issue           (b0_issue),
+    .b0_frame_last      (b0_frame_last),
+    .b0_cur_lines       (b0_cur_lines),
+    .writer_line        (writer_line),
+    .writer_data        (writer_data),
+    .writer_next_data   (writer_next_data),
+    .splice_line        (splice_line),
+    .splice_data        (splice_data)
   );
 
   mf_hash u_hash (
@@ -230,9 +242,11 @@ module sandperch_mf #(
     .lookup_block_room  (lookup_block_room),
     .lookup_hit_valid   (lookup_hit_valid),
     .lookup_hit_pos     (lookup_hit_pos),
-    .b0_lookahead_ok    (b0_lookahead_ok),
-    .b0_frame_room      (b0_frame_room),
-    .credit_ok          (credit_ok),
+    .lookahead_ok       (probe_lookahead_ok),
+    .frame_room         (probe_frame_room),
+    .seq_release        (seq_release),
+    .lit_release        (lit_release),
+    .head_pos           (head_pos),
     .b0_issue           (b0_issue),
     .b0_pos             (b0_pos),
     .b0_frame_first     (b0_frame_first),
@@ -242,7 +256,9 @@ module sandperch_mf #(
     .b0_clip            (b0_clip),
     .b0_can_start       (b0_can_start),
     .b0_hit_valid       (b0_hit_valid),
-    .b0_hit_pos         (b0_hit_pos)
+    .b0_hit_pos         (b0_hit_pos),
+    .issued_pos         (issued_pos),
+    .issued_frame       (issued_frame)
   );
 
   // ===========================================================================
@@ -277,38 +293,45 @@ module sandperch_mf #(
   mf_window #(
     .LANES (LANES)
   ) u_window (
-    .clk            (clk),
-    .reset          (reset),
-    .b0_issue       (b0_issue),
-    .b0_pos         (b0_pos),
-    .b0_frame_first (b0_frame_first),
-    .b0_frame_last  (b0_frame_last),
-    .b0_block_last  (b0_block_last),
-    .b0_limit       (b0_limit),
-    .b0_clip        (b0_clip),
-    .b0_can_start   (b0_can_start),
-    .b0_hit_valid   (b0_hit_valid),
-    .b0_hit_pos     (b0_hit_pos),
-    .b0_cur_lines   (b0_cur_lines),
-    .b0_rep_offset  (b0_rep_offset),
-    .writer_line    (writer_line),
-    .writer_data    (writer_data),
-    .splice_line    (splice_line),
-    .splice_data    (splice_data),
-    .b3_lane_valid  (b3_lane_valid),
-    .b3_lane_lines  (b3_lane_lines),
-    .b3_lane_shift  (b3_lane_shift),
-    .b3_lane_offset (b3_lane_offset),
-    .b4_valid       (b4_valid),
-    .b4_pos_low     (b4_pos_low),
-    .b4_frame_first (b4_frame_first),
-    .b4_frame_last  (b4_frame_last),
-    .b4_block_last  (b4_block_last),
-    .b4_can_start   (b4_can_start),
-    .b4_clip        (b4_clip),
-    .b4_cur_bytes   (b4_cur_bytes),
-    .dropped_count  (dropped_count),
-    .busy           (window_busy)
+    .clk              (clk),
+    .reset            (reset),
+    .b0_issue         (b0_issue),
+    .b0_pos           (b0_pos),
+    .b0_frame_first   (b0_frame_first),
+    .b0_frame_last    (b0_frame_last),
+    .b0_block_last    (b0_block_last),
+    .b0_limit         (b0_limit),
+    .b0_clip          (b0_clip),
+    .b0_can_start     (b0_can_start),
+    .b0_hit_valid     (b0_hit_valid),
+    .b0_hit_pos       (b0_hit_pos),
+    .b0_cur_lines     (b0_cur_lines),
+    .issued_pos       (issued_pos),
+    .issued_frame     (issued_frame),
+    .start_valid      (start_valid),
+    .start_offset     (start_offset),
+    .start_settled    (start_settled),
+    .start_low        (start_low),
+    .parse_frame      (parse_frame),
+    .writer_line      (writer_line),
+    .writer_data      (writer_data),
+    .writer_next_data (writer_next_data),
+    .splice_line      (splice_line),
+    .splice_data      (splice_data),
+    .b3_lane_valid    (b3_lane_valid),
+    .b3_lane_lines    (b3_lane_lines),
+    .b3_lane_shift    (b3_lane_shift),
+    .b3_lane_offset   (b3_lane_offset),
+    .b4_valid         (b4_valid),
+    .b4_pos_low       (b4_pos_low),
+    .b4_frame_first   (b4_frame_first),
+    .b4_frame_last    (b4_frame_last),
+    .b4_block_last    (b4_block_last),
+    .b4_can_start     (b4_can_start),
+    .b4_clip          (b4_clip),
+    .b4_cur_bytes     (b4_cur_bytes),
+    .dropped_count    (dropped_count),
+    .busy             (window_busy)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -332,11 +355,14 @@ module sandperch_mf #(
     .clk             (clk),
     .reset           (reset),
     .rst_n           (rst_n),
-    .b0_issue        (b0_issue),
-    .b0_pos_low      (b0_pos[2:0]),
-    .b0_frame_first  (b0_frame_first),
-    .b0_rep_offset   (b0_rep_offset),
-    .credit_ok       (credit_ok),
+    .issued_low      (issued_pos[2:0]),
+    .start_valid     (start_valid),
+    .start_offset    (start_offset),
+    .start_settled   (start_settled),
+    .start_low       (start_low),
+    .parse_frame     (parse_frame),
+    .seq_release     (seq_release),
+    .lit_release     (lit_release),
     .b4_valid        (b4_valid),
     .b4_pos_low      (b4_pos_low),
     .b4_frame_first  (b4_frame_first),
