@@ -102,3 +102,11 @@ stages, because of S2. Both changes were checked by recomputing the latency
 cases of specification section 3.3 (mid-frame, frame start and frame end) and
 the bank latency of section 3.2, with the slow-corner paths of B0 and B1 left
 to the first placement.
+
+After run P3 the issue stage changed again, for timing. The output credits are
+now counted beside the issue logic, with returns one cycle later, so nine of
+the ten FIFO entries are in use at one position per cycle (specification 3.6),
+and the repeat-offset rule of specification 2.5 is kept by position instead of
+by issue events. The credit loop was recomputed for this case, and the bench
+compares every record and counter with the model with outputs always ready
+and under back-pressure.
