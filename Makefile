@@ -153,3 +153,9 @@ ci-placed: ci-flow
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(WORK_HOME)/objects/asap7/sandperch_mf/$(FLOW_VARIANT)
+
+# =============================================================================
+# Stages after placement
+# =============================================================================
+
+include flow/backend.mk

@@ -93,3 +93,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# =============================================================================
+# Stages after placement
+# =============================================================================
+# Kept in a file of their own, so that a change there leaves the stamps of the
+# earlier stages alone.
+
+include $(FLOW_SCRIPTS)/config_backend.mk

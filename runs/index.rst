@@ -11,8 +11,10 @@ Sandperch-MF runs
 
 Each run that decided something is listed below, with the commit of the RTL,
 constraints and scripts that it used. Slack figures are at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks and placement parasitics, from the flow's
-own reports. Hold is the count of hold violations at the fast corner. Area is
+(SS, 0.63 V, 100 C), from the flow's own reports: with ideal clocks and
+placement parasitics up to detailed placement, and with the built tree and
+global-route parasitics after it. R1's TNS is read from the repair log and is
+approximate. Hold is the count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
 
@@ -23,6 +25,7 @@ T1    Trial synthesis, LANES 2, 3 and 4    85f4b6a   synthesis           -      
 P1    Trial placement, LANES 2             85f4b6a   detailed placement  -41.3      -982.8     0     -         -    7,798      Trial placement
 P2    Placement after the hash split       ce1c805   detailed placement  -76.7      -1,107.4   1     -         -    7,812      Placement after hash split
 P3    Clean checkout, CI and placement     e6f5485   detailed placement  -72.8      -4,965.0   0     -         -    7,752      Placement from a clean checkout
+R1    Clock tree and global route          e6f5485   global route        -340.6     -153,000   0     0         -    8,335      Clock tree and global route, stopped
 ====  ===================================  ========  ==================  =========  =========  ====  ========  ===  =========  ======================================
 
 The records are in this folder, one file for each run.

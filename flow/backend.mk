@@ -1,0 +1,79 @@
+# =============================================================================
+# backend.mk : clock tree, routing, final views and stage reports
+# =============================================================================
+# Included at the end of the root Makefile, whose RESULTS, ORFS, STAMPS and
+# stamp rule it uses.
+
+CTS_TCL   := flow/cts_setup.tcl flow/cts.tcl
+GRT_TCL   := flow/global_route.tcl
+FINAL_TCL := flow/final_setup.tcl
+
+$(STAMPS)/cts.sha: $(CTS_TCL) flow/config_backend.mk FORCE ; $(stamp)
+$(STAMPS)/grt.sha: $(GRT_TCL) FORCE ; $(stamp)
+$(STAMPS)/final.sha: $(FINAL_TCL) FORCE ; $(stamp)
+
+# =============================================================================
+# Stages
+# =============================================================================
+# The tree step's own report would show slack from before cts.tcl repairs it,
+# so it is skipped there and report-cts gives the figures.
+
+.PHONY: cts grt route final gds backend
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_5_place_dp.odb $(STAMPS)/cts.sha
+	$(ORFS) SKIP_REPORT_METRICS=1 do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) do-finish
+
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+gds: $(RESULTS)/6_final.gds
+
+backend: gds
+
+# =============================================================================
+# Stage reports
+# =============================================================================
+# Setup at the slow corner, hold at the fast one, skew, cells and area, in
+# LOGS/report_STAGE.log. Overflow and router violations come from the
+# stages' own logs.
+
+STAGE_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl
+
+.PHONY: report-place report-cts report-grt report-final report-layout
+
+report-place: $(RESULTS)/3_5_place_dp.odb
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=report_place \
+	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc STAGE_PARASITICS=placement
+
+report-cts: $(RESULTS)/4_cts.odb
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=report_cts \
+	  STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_PARASITICS=placement
+
+report-grt: $(RESULTS)/5_1_grt.odb
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=report_grt \
+	  STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=global_routing
+
+report-final: $(RESULTS)/6_final.odb
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=report_final \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_PARASITICS=6_final.spef
+
+report-layout:
+	@grep -h "GRT-0096\|Total.*overflow\|^Total " $(LOGS)/5_1_grt.log | tail -4
+	@grep -h "Number of violations\|violations =" $(LOGS)/5_2_route.log | tail -2

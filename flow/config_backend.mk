@@ -1,0 +1,32 @@
+# =============================================================================
+# config_backend.mk : ORFS settings for clock tree, routing and final report
+# =============================================================================
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# Timing repair after the tree runs in cts.tcl, once the port budgets have
+# been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
+export FUNCTION_SDC           = $(PROJECT_ROOT)/constraints/sandperch_mf_func.sdc
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route.tcl
+
+# Fillers only. Decap cells placed after detailed routing can break spacing
+# to the routed wires.
+export FILL_CELLS             = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# =============================================================================
+# Final report
+# =============================================================================
+
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_setup.tcl

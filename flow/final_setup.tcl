@@ -1,0 +1,9 @@
+# =============================================================================
+# final_setup.tcl : M8 and M9 resistance for the final report
+# =============================================================================
+# The platform gives M8 and M9 no resistance, and the power grid analysis of
+# the final report stops on the M8 and M9 straps without it (PSM-0021). The
+# values are those of the extraction rules.
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

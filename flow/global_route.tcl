@@ -1,0 +1,12 @@
+# =============================================================================
+# global_route.tcl : routing capacity by layer
+# =============================================================================
+# M2 carries most pin access and M1 to M4 are blocked over the macros, so the
+# lower layers keep more of their tracks back for the detailed router.
+
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M7 0.20
