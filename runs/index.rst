@@ -26,6 +26,7 @@ P1    Trial placement, LANES 2             85f4b6a   detailed placement  -41.3  
 P2    Placement after the hash split       ce1c805   detailed placement  -76.7      -1,107.4   1     -         -    7,812      Placement after hash split
 P3    Clean checkout, CI and placement     e6f5485   detailed placement  -72.8      -4,965.0   0     -         -    7,752      Placement from a clean checkout
 R1    Clock tree and global route          e6f5485   global route        -340.6     -153,000   0     0         -    8,335      Clock tree and global route, stopped
+P4    Placement after the issue change     194a76b   detailed placement  -19.7      -633.3     66    -         -    7,988      Placement after the issue-stage change
 ====  ===================================  ========  ==================  =========  =========  ====  ========  ===  =========  ======================================
 
 The records are in this folder, one file for each run.

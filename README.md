@@ -7,7 +7,7 @@ eight SRAM banks, and sends Zstandard sequences and literals on two 64-bit
 AXI4-Stream ports, at one position per cycle. It is hardened flat in ASAP7 at
 1.0 GHz with 12 row-table and 8 window macros.
 
-![Placement of run P3 coloured by unit, flops in colour, other cells grey, macros dark](runs/p3_placement.png)
+![Placement of run P4: flops coloured by unit, other cells grey, macros dark](runs/p4_placement.png)
 
 ## Targets and results
 
@@ -18,21 +18,22 @@ are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, positions per cycle | at least 1.0 | 1.0 | bench `workload`, P3 (e6f5485) |
-| Match latency, cycles | at most 16 | 16 | bench `latency`, P3 (e6f5485) |
-| Bank latency spread, cycles | 0 | 0 | bench `latency`, P3 (e6f5485) |
+| Throughput, positions per cycle | at least 1.0 | 1.0 | bench `workload`, P4 (194a76b) |
+| Match latency, cycles | at most 16 | 16 | bench `latency`, P4 (194a76b) |
+| Bank latency spread, cycles | 0 | 0 | bench `latency`, P4 (194a76b) |
 | Bank latency, request register to lane data | at most 4 | 3 by construction; the netlist measurement is not written yet | specification 3.2 |
-| Cells, planned about 50,000 | at most 100,000 | 57,543 after synthesis | P3 (e6f5485) |
-| Setup slack, slow corner, 1.0 GHz, ideal clock | 0 ps | -72.8 ps after detailed placement | P3 (e6f5485) |
-| Hold, fast corner | no violation | none after detailed placement | P3 (e6f5485) |
-| Starting utilization | 52% | 52.00% | P3 (e6f5485) |
-| Outline | about 1.6:1 | core 257.47 x 160.92 um | P3 (e6f5485) |
+| Cells, planned about 50,000 | at most 100,000 | 60,780 after synthesis | P4 (194a76b) |
+| Setup slack, slow corner, 1.0 GHz, ideal clock | 0 ps | -19.7 ps after detailed placement | P4 (194a76b) |
+| Setup slack after the clock tree and global route | 0 ps | -340.6 ps, repair stopped | R1 (e6f5485) |
+| Hold, fast corner | no violation | 66 before the clock tree; none after it in R1 | P4, R1 |
+| Starting utilization | 52% | 52.00% | P4 (194a76b) |
+| Outline | about 1.6:1 | core 257.47 x 160.92 um | P4 (194a76b) |
 | SLVT share of cells | at most 32% | not measured by a project script yet | |
 | Static IR drop per rail | at most 3% | not run | |
-| Sign-off at the targets | SIGNOFF PASS | not run past placement | |
+| Sign-off at the targets | SIGNOFF PASS | not run past global route | |
 
 The bench figures come from `signoff run signoff/sandperch_mf.toml --only
-lock,design,bench,coverage,mutants` in the CI run of P3. The flow figures are
+lock,design,bench,coverage,mutants` in the CI run of P4. The flow figures are
 the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps
 setup uncertainty) with placement parasitics and typical-only SRAM views, so
 they are estimates. runs/index.rst lists every run.
@@ -46,14 +47,15 @@ in CI, functional and shift constraints, and the flow through detailed
 placement on the designed floorplan with scan chains.
 
 Open:
-- Placed setup timing misses the aim of -50 ps by 23 ps (run P3). The causes
-  are the fanout of the issue decision across the die, the unregistered writer
-  data into the banks and the hash bytes' trip from the byte buffer; the fixes
-  are RTL changes listed in the P3 record.
-- Clock tree, routing, GDS and the full sign-off run in both modes.
+- Placement meets the aim of 5% of the period (run P4, -19.7 ps in the
+  head-pointer update), but the clock tree and routing do not close yet. The
+  trial R1 (on the netlist of P3) stopped at global route with -340.6 ps: the
+  byte-buffer clock gates sit on the shallow macro branch of the tree, and
+  `scan_en` is an unbuffered net of 7,880 pins.
+- Detailed routing, GDS and the full sign-off run in both modes.
 - The project's own netlist latency, scan-shift and four-state simulations,
   and the SLVT and IR figures.
-- Mutant survivors (four in the last CI run) have no better test yet.
+- Four mutant survivors of the last CI run have no better test yet.
 - RTL freeze.
 
 The design is not signed off. Every known miss is listed in signoff/pending.
@@ -66,8 +68,9 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks, the flow through global placement, the early sign-off run and the floorplan check |
+| `make ci` | The test command: sign-off's function checks, the flow through global placement, the placed and floorplan checks and the early sign-off run (about 40 minutes on this machine) |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, under build/flow |
+| `make cts`, `make grt`, `make route`, `make final` | The stages after placement (flow/backend.mk), not yet run to the end |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Writes the bench cases in tests/cases from the reference model |
 
