@@ -67,7 +67,7 @@ FORCE:
 # scripts, and ORFS runs just that step, so a change restarts the flow where
 # it matters.
 
-.PHONY: all synth floorplan place ci-flow check-floorplan check-placed clean-flow FORCE
+.PHONY: all synth floorplan place ci-flow check-floorplan check-placed check-slvt clean-flow FORCE
 
 all: place
 
@@ -126,6 +126,9 @@ check-placed:
 	    $(OPENROAD) flow/check_placed.tcl || status=1; \
 	done; \
 	exit $$status
+
+check-slvt:
+	PLACED_DB=$(CHECK_DB) $(OPENROAD) scripts/check_slvt.tcl
 
 check-floorplan:
 	PLACED_DB=$(CHECK_DB) SYNTH_DB=$(RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \

@@ -37,3 +37,11 @@ the period, inside the 5% aim for placement. The 66 hold violations at the fast
 corner are left to the repair after the clock tree, as the flow intends. The
 head-pointer path is the row's 256:1 read, increment and write of one cycle
 (specification 4.1), with the row register fanning out to 1,024 flops.
+
+The SLVT share of the standard cells on this database, counted by
+scripts/check_slvt.tcl without taps and fillers, is within its limit. The
+script was seen to fail with a limit of 2%.
+
+.. code-block:: text
+
+   SLVT share 6.43% (3772 of 58684 cells), limit 32.0%

@@ -28,7 +28,7 @@ are estimates.
 | Hold, fast corner | no violation | 66 before the clock tree; none after it in R1 | P4, R1 |
 | Starting utilization | 52% | 52.00% | P4 (194a76b) |
 | Outline | about 1.6:1 | core 257.47 x 160.92 um | P4 (194a76b) |
-| SLVT share of cells | at most 32% | not measured by a project script yet | |
+| SLVT share of cells | at most 32% | 6.43% after detailed placement (`make check-slvt`) | P4 (194a76b) |
 | Static IR drop per rail | at most 3% | not run | |
 | Sign-off at the targets | SIGNOFF PASS | not run past global route | |
 
@@ -54,7 +54,7 @@ Open:
   `scan_en` is an unbuffered net of 7,880 pins.
 - Detailed routing, GDS and the full sign-off run in both modes.
 - The project's own netlist latency, scan-shift and four-state simulations,
-  and the SLVT and IR figures.
+  the IR figure, and the SLVT share on a routed database.
 - Four mutant survivors of the last CI run have no better test yet.
 - RTL freeze.
 
@@ -72,6 +72,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, under build/flow |
 | `make cts`, `make grt`, `make route`, `make final` | The stages after placement (flow/backend.mk), not yet run to the end |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
+| `make check-slvt` | The SLVT share of the standard cells, against 32% |
 | `python3 model/gen_cases.py` | Writes the bench cases in tests/cases from the reference model |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
