@@ -134,6 +134,11 @@ check-floorplan:
 	PLACED_DB=$(CHECK_DB) SYNTH_DB=$(RESULTS)/1_synth.odb FLOW_CONFIG=flow/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
+.PHONY: four-state
+
+four-state:
+	bash scripts/four_state.sh
+
 # =============================================================================
 # Continuous integration
 # =============================================================================

@@ -53,8 +53,9 @@ Open:
   byte-buffer clock gates sit on the shallow macro branch of the tree, and
   `scan_en` is an unbuffered net of 7,880 pins.
 - Detailed routing, GDS and the full sign-off run in both modes.
-- The project's own netlist latency, scan-shift and four-state simulations,
-  the IR figure, and the SLVT share on a routed database.
+- The project's own netlist latency and scan-shift simulations, the IR
+  figure, and the SLVT share on a routed database. The four-state simulation
+  runs on the RTL only.
 - Four mutant survivors of the last CI run have no better test yet.
 - RTL freeze.
 
@@ -73,6 +74,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make cts`, `make grt`, `make route`, `make final` | The stages after placement (flow/backend.mk), not yet run to the end |
 | `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-slvt` | The SLVT share of the standard cells, against 32% |
+| `make four-state` | Four-state Icarus simulation: no control output is unknown after reset |
 | `python3 model/gen_cases.py` | Writes the bench cases in tests/cases from the reference model |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
