@@ -84,9 +84,12 @@ module mf_ingress #(
     logic [7:0]  keep_q;
     logic        last_q;
 
+    // The open slot is clocked whether or not a beat arrives, because it
+    // holds no data yet. in_tvalid then stays off the gate's enable, which
+    // the tree clocks well ahead of the registers.
     mf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_tvalid & slot_open[slot]),
+      .enable      (slot_open[slot]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );

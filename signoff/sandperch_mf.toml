@@ -2,7 +2,7 @@
 # sandperch_mf.toml : sign-off configuration of the flat block
 # ===========================================================================
 
-include = "signoff/sandperch_mf.limits.toml"
+include = ["signoff/sandperch_mf.limits.toml", "signoff/sandperch_mf.power.toml"]
 design  = "design.json"
 patience = 3
 
