@@ -33,7 +33,8 @@
       "+test=blocks",
       "+test=window",
       "+test=reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=long"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,7 +72,7 @@ it. Bench runs are named by their plusargs (``+test=NAME``).
      - Stale slots, cleared or aliased after 64 KiB, can reach a lane.
      - minor
      - None needed: lanes compare real bytes, so a stale slot costs a lane only.
-     - Not run: a frame over 64 KiB exceeds the bench's time budget
+     - ``long`` (264,204 bytes in 10 frames, stale slots aliased after the 16-bit position wraps), exact records and drop counts from the model
    * - m3
      - Back-to-back beats after idle put the front half in the latency count.
      - minor

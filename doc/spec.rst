@@ -306,7 +306,12 @@ d <= 16 x 2047 = 32,752. ``WMAX`` is therefore 32,752 bytes.
 
 The byte buffer holds 16 beats (8 lines) in flops. A beat is written at the edge
 that accepts it, with its ``in_tkeep`` and ``in_tlast``, through a clock gate
-whose enable is the handshake. The buffer keeps every line from the older of
+for each slot. The gate is enabled by a registered slot-open flag, which is set
+for the slot of the next beat while ``in_tready`` is high, and not by
+``in_tvalid``. An open slot therefore also takes the bus in cycles without a
+beat, which is harmless because it holds no data until the beat is accepted,
+and ``in_tvalid`` is kept off the gate's enable, whose clock arrives ahead of
+the registers'. The buffer keeps every line from the older of
 line(x) of the next position to issue at B0 and Lw two cycles ago, which covers
 B0's current bytes, the writer and the lines that B2 takes for lanes.
 ``in_tready`` is high when the next beat's slot is free.

@@ -77,3 +77,23 @@ report-final: $(RESULTS)/6_final.odb
 report-layout:
 	@grep -h "GRT-0096\|Total.*overflow\|^Total " $(LOGS)/5_1_grt.log | tail -4
 	@grep -h "Number of violations\|violations =" $(LOGS)/5_2_route.log | tail -2
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Builds the GDS from whatever stage is out of date, runs every sign-off check
+# in both modes and records the figures in runs/signoff.csv, then runs the
+# project's own checks on the final database. Each part runs even if the one
+# before it fails, and the target fails if any did.
+
+FINAL_DB := $(RESULTS)/6_final.odb
+
+.PHONY: signoff own-checks
+
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_DB=$(FINAL_DB) GATE_DB=$(FINAL_DB) || status=1; \
+	exit $$status
+
+own-checks: four-state check-slvt check-floorplan scan-shift netlist-latency

@@ -10,10 +10,10 @@ module sandperch_mf_tb;
   // Sizes, addresses and modes
   // =========================================================================
 
-  localparam int MAX_LINES    = 32768;
+  localparam int MAX_LINES    = 40960;
   localparam int MAX_RECORDS  = 65536;
   localparam int MAX_LITERALS = 65536;
-  localparam int MAX_BYTES    = 262144;
+  localparam int MAX_BYTES    = 327680;
   localparam int MAX_FRAMES   = 16384;
   localparam int MAX_BURST    = 512;
 
@@ -23,6 +23,8 @@ module sandperch_mf_tb;
   localparam int IDLE_CYCLES  = 48;
   localparam int DRAIN_BEFORE = 256;
   localparam int RATE_BEATS   = 1024;
+  localparam int PAUSE_BEATS  = 2048;
+  localparam int PAUSE_CYCLES = 200;
   localparam int RESET_CYCLES = 6;
   localparam int DRAIN_CYCLES = 64;
   localparam int OUTPUT_WAIT  = 2000;
@@ -45,6 +47,7 @@ module sandperch_mf_tb;
   localparam int FEED_STEADY  = 0;
   localparam int FEED_GAPS    = 1;
   localparam int FEED_IDLE    = 2;
+  localparam int FEED_PAUSES  = 3;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -400,7 +403,15 @@ module sandperch_mf_tb;
     feed_offer    = 1'b0;
     feed_line++;
     beat_in_frame = in_tlast ? 0 : beat_in_frame + 1;
-    feed_gap      = (feed_mode == FEED_GAPS) ? choose_gap() : 0;
+
+    // A pause that empties the byte buffer holds B0 on its lookahead while F0 runs on, so the
+    // candidate queue stays occupied once the input flows again.
+    if (feed_mode == FEED_GAPS)
+      feed_gap = choose_gap();
+    else if (feed_mode == FEED_PAUSES && beats_accepted % PAUSE_BEATS == 0)
+      feed_gap = PAUSE_CYCLES;
+    else
+      feed_gap = 0;
   endtask
 
   task automatic take_record(logic [63:0] data, logic last);
@@ -596,7 +607,7 @@ module sandperch_mf_tb;
 
   function automatic bit may_offer();
     case (feed_mode)
-      FEED_GAPS: begin
+      FEED_GAPS, FEED_PAUSES: begin
         if (feed_gap > 0) begin
           feed_gap--;
           return 1'b0;
@@ -1320,6 +1331,7 @@ module sandperch_mf_tb;
       "backpressure": run_case("frames", FEED_STEADY, READY_STALLS);
       "blocks":       run_case("blocks", FEED_STEADY, READY_ALWAYS);
       "window":       run_case("window", FEED_STEADY, READY_ALWAYS);
+      "long":         run_case("long", FEED_PAUSES, READY_ALWAYS);
       "reset":        test_reset();
       "regs":         test_regs();
       default:        abort({"unknown test '", test_name, "'"});
