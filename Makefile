@@ -167,4 +167,4 @@ clean-flow:
 # =============================================================================
 
 include flow/backend.mk
--include scripts/gate_level.mk
+include scripts/gate_level.mk
