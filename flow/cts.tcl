@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 # SRAM clock pins on the register tree
 # =============================================================================
 # Each macro held off in cts_setup.tcl gets a buffer of its own beside its
-# clock pins, driven from the net above the nearest leaf buffer of its clock's
-# register tree. The macro is then clocked level with the registers, and no
-# leaf that clocks flops has to drive the long wire to a macro pin.
+# clock pins, driven from the net one level above the register tree's leaves
+# that passes nearest to those pins. The macro is then clocked about level
+# with the registers, and no leaf that clocks flops has to drive the wire to a
+# macro. Measured to the net's driver instead, a bank's buffer hung 107 um
+# from its source and arrived 135 ps late at global route (run C1).
 
 # Leaves are the nets below the last buffer of a branch that clock at least
 # one flop, so a branch that ends at clock gates is passed over. The database
@@ -42,10 +44,14 @@ proc tree_leaves {net flop_pins} {
   return $leaves
 }
 
-proc driver {net} {
+# Input net of the buffer that drives a leaf
+proc leaf_source {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
     }
   }
   return ""
@@ -63,37 +69,44 @@ foreach entry $::macro_clock_pins {
   dict lappend macro_pins [[$iterm getInst] getName] $entry
 }
 
+# Candidate source nets and the placed pins on each
 set dbu [$block getDbUnitsPerMicron]
+set sources {}
+foreach root_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]] {
+  foreach leaf [tree_leaves [$block findNet $root_name] $flop_pins] {
+    set source [leaf_source $leaf]
+    if {$source eq "" || [dict exists $sources $source]} continue
+    set points {}
+    foreach iterm [$source getITerms] {
+      lappend points [[$iterm getInst] getLocation]
+    }
+    dict set sources $source [list $root_name $points]
+  }
+}
+
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set leaves {}
 set index 0
 dict for {macro_name entries} $macro_pins {
   lassign [lindex $entries 0] iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
-  if {![dict exists $leaves $root_name]} {
-    dict set leaves $root_name [tree_leaves [$block findNet $root_name] $flop_pins]
-  }
 
-  # Nearest leaf buffer
-  set nearest ""
+  # Nearest source net of the same clock
+  set parent ""
   set best_distance -1
-  foreach leaf [dict get $leaves $root_name] {
-    set leaf_buffer [driver $leaf]
-    if {$leaf_buffer eq ""} continue
-    lassign [$leaf_buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set nearest $leaf_buffer
+  dict for {source info} $sources {
+    lassign $info source_root points
+    if {$source_root ne $root_name} continue
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set parent $source
+      }
     }
   }
-  if {$nearest eq ""} {
-    error "cts.tcl: no leaf of $root_name near $macro_name"
-  }
-  foreach term [$nearest getITerms] {
-    if {[$term isInputSignal]} {
-      set parent [$term getNet]
-    }
+  if {$parent eq ""} {
+    error "cts.tcl: no register tree of $root_name near $macro_name"
   }
 
   # Macro clock buffer at the pins, legalised with the repair buffers below
@@ -113,7 +126,7 @@ dict for {macro_name entries} $macro_pins {
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
 
-  puts [format "Macro clock: %s on %s from %s, %.1f um from the leaf buffer" \
+  puts [format "Macro clock: %s on %s from %s, %.1f um from that net" \
           $macro_name [$net getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
