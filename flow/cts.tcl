@@ -7,12 +7,13 @@ set block [ord::get_db_block]
 # =============================================================================
 # SRAM clock pins on the register tree
 # =============================================================================
-# Each macro held off in cts_setup.tcl gets a buffer of its own beside its
-# clock pins, driven from the net one level above the register tree's leaves
-# that passes nearest to those pins. The macro is then clocked about level
-# with the registers, and no leaf that clocks flops has to drive the wire to a
-# macro. Measured to the net's driver instead, a bank's buffer hung 107 um
-# from its source and arrived 135 ps late at global route (run C1).
+# Each macro held off in cts_setup.tcl gets a buffer of its own, driven from
+# the net one level above the register tree's leaves that passes nearest to
+# its clock pins, and placed at that nearest point. The buffer drives the wire
+# to the macro, so the macro is clocked about level with the registers, and
+# the tree's net keeps a short stub. With the buffer at the macro's pins, the
+# tree's net drove up to 47 um more wire to a bank, and the bank's clock
+# arrived 74 to 135 ps late at global route (run C1).
 
 # Leaves are the nets below the last buffer of a branch that clock at least
 # one flop, so a branch that ends at clock gates is passed over. The database
@@ -102,6 +103,7 @@ dict for {macro_name entries} $macro_pins {
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_distance $distance
         set parent $source
+        lassign $point near_x near_y
       }
     }
   }
@@ -109,7 +111,7 @@ dict for {macro_name entries} $macro_pins {
     error "cts.tcl: no register tree of $root_name near $macro_name"
   }
 
-  # Macro clock buffer at the pins, legalised with the repair buffers below
+  # Macro clock buffer at the tree, legalised with the repair buffers below
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
@@ -123,7 +125,7 @@ dict for {macro_name entries} $macro_pins {
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setLocation $near_x $near_y
   $buffer setPlacementStatus PLACED
 
   puts [format "Macro clock: %s on %s from %s, %.1f um from that net" \

@@ -48,8 +48,14 @@ the gate's enable is the registered slot-open flag alone.
 Global routing converged after 11 extra passes with no overflow. Its
 parasitics took setup from -66 ps to -309 ps over 1,841 endpoints, which
 repair brought back to -76.6 ps over 47 endpoints, the gate enables again.
-Hold repair at global route then started from -134 ps at the bank write-data
-pins.
+Hold repair at global route then started from -143 ps at the bank write-data
+pins. Those banks were clocked late: each bank's clock buffer stood at the
+bank's pins and hung on a tree net whose nearest pin was 44 to 48 um away, so
+the tree's leaf-level net drove that wire with a slew of 133 ps at the
+buffer's input, and the buffer's stage took 74 to 135 ps at global route
+against 35 ps in the placement estimate. The macro buffer now stands at the
+tree's nearest pin and drives the wire to the bank itself (commit after
+c148c87), and run C1 was stopped during that hold repair.
 
 .. code-block:: text
 
