@@ -10,3 +10,13 @@ set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
+
+# =============================================================================
+# Repair effort
+# =============================================================================
+# Global-route parasitics put 2,112 endpoints behind (run N1), and repair
+# over all of them took more than an hour without moving the worst slack
+# past -45 ps. The repair after global route takes the worst 5% of them, and
+# the routed database is mended by ECO.
+
+set ::env(TNS_END_PERCENT) 5

@@ -7,59 +7,39 @@ eight SRAM banks, and sends Zstandard sequences and literals on two 64-bit
 AXI4-Stream ports, at one position per cycle. It is hardened flat in ASAP7 at
 1.0 GHz with 12 row-table and 8 window macros.
 
-![Placement of run P4: flops coloured by unit, other cells grey, macros dark](runs/p4_placement.png)
+![LAYOUT_CAPTION](LAYOUT_PICTURE)
 
 ## Targets and results
 
-The table gives each target of the hand-off sheet against the figure measured so
-far, with the run that measured it. Figures from runs before routing use ideal
-clocks and placement parasitics, and rest on typical-only SRAM models, so they
-are estimates.
+The table gives each target of the hand-off sheet against the figure measured
+so far, with the run that measured it. runs/index.rst lists every run, with one
+record for each.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, positions per cycle | at least 1.0 | 1.0 | bench `workload`, P4 (194a76b) |
-| Match latency, cycles | at most 16 | 16 | bench `latency`, P4 (194a76b) |
-| Bank latency spread, cycles | 0 | 0 | bench `latency`, P4 (194a76b) |
-| Bank latency, request register to lane data | at most 4 | 3 by construction; the netlist measurement is not written yet | specification 3.2 |
-| Cells, planned about 50,000 | at most 100,000 | 60,780 after synthesis | P4 (194a76b) |
-| Setup slack, slow corner, 1.0 GHz, ideal clock | 0 ps | -19.7 ps after detailed placement | P4 (194a76b) |
-| Setup slack after the clock tree and global route | 0 ps | -340.6 ps, repair stopped | R1 (e6f5485) |
-| Hold, fast corner | no violation | 66 before the clock tree; none after it in R1 | P4, R1 |
-| Starting utilization | 52% | 52.00% | P4 (194a76b) |
-| Outline | about 1.6:1 | core 257.47 x 160.92 um | P4 (194a76b) |
-| SLVT share of cells | at most 32% | 6.43% after detailed placement (`make check-slvt`) | P4 (194a76b) |
-| Static IR drop per rail | at most 3% | not run | |
-| Sign-off at the targets | SIGNOFF PASS | not run past global route | |
+TARGET_ROWS
 
-The bench figures come from `signoff run signoff/sandperch_mf.toml --only
-lock,design,bench,coverage,mutants` in the CI run of P4. The flow figures are
-the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps
-setup uncertainty) with placement parasitics and typical-only SRAM views, so
-they are estimates. runs/index.rst lists every run.
+FIGURE_NOTE
 
 ## Status
 
-Closed: the specification and interface (doc/), the review table
-(doc/design_review.rst), the reference model and generated cases, the
-full-size RTL at two lanes, the self-checking bench with coverage and mutants
-in CI, functional and shift constraints, and the flow through detailed
-placement on the designed floorplan with scan chains.
+STATUS_TEXT
 
-Open:
-- Placement meets the aim of 5% of the period (run P4, -19.7 ps in the
-  head-pointer update), but the clock tree and routing do not close yet. The
-  trial R1 (on the netlist of P3) stopped at global route with -340.6 ps: the
-  byte-buffer clock gates sit on the shallow macro branch of the tree, and
-  `scan_en` is an unbuffered net of 7,880 pins.
-- Detailed routing, GDS and the full sign-off run in both modes.
-- The project's own netlist latency and scan-shift simulations, the IR
-  figure, and the SLVT share on a routed database. The four-state simulation
-  runs on the RTL only.
-- Four mutant survivors of the last CI run have no better test yet.
-- RTL freeze.
+The design is not signed off. Every known miss is listed in signoff/pending
+with its figure.
 
-The design is not signed off. Every known miss is listed in signoff/pending.
+## RTL freeze
+
+The RTL is frozen at commit c0e0ea1. From there on, an RTL change needs a
+reason from a report, a review or a failing test, which its commit message
+gives. The outline that the starting utilization of 52% gives (run N1) is:
+
+| Item | Value |
+|---|---|
+| Die | 263.79 x 166.32 um, 43,873.6 um2 |
+| Core | 259.47 x 162.00 um at (2.16, 2.16), 42,034.1 um2 |
+| Core utilization at the floorplan | 52.00% (synthesised cells and macros over the core) |
+| Aspect ratio | 1.6:1 |
 
 ## Use
 
@@ -69,14 +49,20 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks, the flow through global placement, the placed and floorplan checks and the early sign-off run (about 40 minutes on this machine) |
+| `make ci` | The test command: sign-off's function checks (design, bench, coverage, mutants), the flow through global placement, the placed and floorplan checks and the early sign-off run (about 45 minutes on this machine) |
+| `make signoff` | Builds every stage that is out of date up to the GDS, runs `signoff run` in both modes (`func`, `shift`) with `--record`, then the project's own checks on the final database (about three hours from a clean checkout) |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, under build/flow |
-| `make cts`, `make grt`, `make route`, `make final` | The stages after placement (flow/backend.mk), not yet run to the end |
-| `make check-floorplan` | Holds the placed design and the flow settings to the floorplan and scan targets |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | The stages after placement (flow/backend.mk) |
+| `make report-place`, `report-cts`, `report-grt`, `report-final` | Setup at the slow corner, hold at the fast corner, skew and area of a stage |
+| `make check-floorplan` | Utilization as the specification defines it, macro rows, keep-outs and scan targets |
 | `make check-slvt` | The SLVT share of the standard cells, against 32% |
 | `make four-state` | Four-state Icarus simulation: no control output is unknown after reset |
+| `make scan-shift` | Zero-delay netlist simulation that shifts a pattern through all eight scan chains |
+| `make netlist-latency` | Zero-delay netlist simulation of the latency case: match latency, and bank latency in each bank |
 | `python3 model/gen_cases.py` | Writes the bench cases in tests/cases from the reference model |
+| `FEED_DB=... FEED_OUT=signoff/sandperch_mf.power.toml openroad -exit scripts/feed_points.tcl` | Writes the IR feed points from a floorplan database |
 
+The own checks take `CHECK_DB` or `GATE_DB` (default: the final database).
 `build/` may be a link to a cache folder; nothing under it is committed.
 
 ## Contents
@@ -86,10 +72,10 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | rtl/ | SystemVerilog RTL, one module per file, and the project's SRAM models in rtl/models |
 | tb/ | Top-level testbench |
 | model/ | Python reference model and the case generator |
-| tests/cases/ | Generated bench cases |
+| tests/ | Generated bench cases, and the benches of the four-state, scan-shift and netlist-latency checks |
 | constraints/ | SDC for the modes `func` and `shift` |
-| flow/ | ORFS settings and Tcl hooks |
-| scripts/ | Project checks and pictures |
-| signoff/ | Sign-off configuration, locked limits and the pending list |
+| flow/ | ORFS settings and Tcl hooks, stage by stage |
+| scripts/ | The project's own checks and pictures |
+| signoff/ | Sign-off configuration, locked limits, IR feed points and the pending list |
 | doc/ | Specification, interface, design review |
-| runs/ | Run table, run records and pictures |
+| runs/ | Run table, run records, sign-off figures and pictures |
