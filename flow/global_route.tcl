@@ -20,3 +20,13 @@ set_global_routing_layer_adjustment M7 0.20
 # the routed database is mended by ECO.
 
 set ::env(TNS_END_PERCENT) 5
+
+# =============================================================================
+# Antennas
+# =============================================================================
+# The ASAP7 technology LEF has no antenna rules, so repair has nothing to act
+# on, while check_antennas over the global-route guides took more than 20
+# minutes (run N1). Antennas are checked once more on the routed database.
+
+set ::env(SKIP_ANTENNA_REPAIR) 1
+set ::env(SKIP_REPORT_METRICS) 1
