@@ -30,8 +30,10 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 
 grt: $(RESULTS)/5_1_grt.odb
 
+# ASAP7 has no antenna rules, so the repair loop after detailed routing is
+# skipped. The flow's own check_antennas still runs on the routed database.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
