@@ -94,7 +94,7 @@ FINAL_DB := $(RESULTS)/6_final.odb
 
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
+	$(SIGNOFF) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_DB=$(FINAL_DB) GATE_DB=$(FINAL_DB) || status=1; \
 	exit $$status
 

@@ -6,10 +6,14 @@ include = ["signoff/sandperch_mf.limits.toml", "signoff/sandperch_mf.power.toml"
 design  = "design.json"
 patience = 3
 
+# The flow variant whose results are judged (make's FLOW_VARIANT)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/sandperch_mf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/sandperch_mf/base/6_final.odb"
-gds   = "build/flow/results/asap7/sandperch_mf/base/6_final.gds"
+synth = "build/flow/results/asap7/sandperch_mf/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/sandperch_mf/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/sandperch_mf/$variant/6_final.gds"
 
 # Modes
 [[mode]]
