@@ -30,10 +30,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 
 grt: $(RESULTS)/5_1_grt.odb
 
-# ASAP7 has no antenna rules, so the repair loop after detailed routing is
-# skipped. The flow's own check_antennas still runs on the routed database.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# ASAP7 has no antenna rules, so the repair loop and the flow's own antenna
+# check after detailed routing are left out (flow/detail_route.tcl).
+# Sign-off checks antennas on the final database.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
+	$(ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route.tcl \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
