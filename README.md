@@ -7,7 +7,7 @@ eight SRAM banks, and sends Zstandard sequences and literals on two 64-bit
 AXI4-Stream ports, at one position per cycle. It is hardened flat in ASAP7 at
 1.0 GHz with 12 row-table and 8 window macros.
 
-![LAYOUT_CAPTION](LAYOUT_PICTURE)
+![Placement of run P4: flops coloured by unit, other cells grey, macros dark](runs/p4_placement.png)
 
 ## Targets and results
 
@@ -17,13 +17,62 @@ record for each.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-TARGET_ROWS
+| Throughput, positions per cycle | at least 1.0 | 1.0 | bench `workload`, CI run (d7fb907) |
+| Match latency, cycles | at most 16 | 16 on the RTL; 16 on the clock-tree netlist (`make netlist-latency`) | bench `latency`, CI run (d7fb907); N1 (ac832fb) |
+| Bank latency spread, cycles | 0 | 0 on the RTL; 0 on the clock-tree netlist | bench `latency`; N1 (ac832fb) |
+| Bank latency, request register to lane data | at most 4 | 3 in each of the eight banks, clock-tree netlist | `make netlist-latency`, N1 (ac832fb) |
+| Cells, planned about 50,000 | at most 100,000 | 59,310 after placement, 67,329 after the clock tree (6,540 hold buffers) | N1 (c0e0ea1, ac832fb) |
+| Setup slack, slow corner, 1.0 GHz | 0 ps | +0.4 ps after the clock tree (placement parasitics); -45.4 ps at global route after the flow's full repair, which was stopped | N1 (ac832fb, a0992ab) |
+| Hold, fast corner | no violation | met after the clock tree (+11.4 ps); -103.1 ps at global route with no repair | N1, N1b (f84b8bf) |
+| Starting utilization | 52% | 52.00% | N1 (c0e0ea1) |
+| Outline | about 1.6:1 | die 263.79 x 166.32 um, core 259.47 x 162.00 um | N1 (c0e0ea1) |
+| SLVT share of cells | at most 32% | 5.46% after the clock tree (`make check-slvt`) | N1 (ac832fb) |
+| Static IR drop per rail | at most 3% | not run: feed points set, no final database | |
+| Sign-off at the targets | SIGNOFF PASS | not run: no final database within the session | |
 
-FIGURE_NOTE
+The bench figures come from sign-off's bench and the figures on netlists from
+the project's own simulations, both at zero delay. The flow figures are the
+flow's own stage reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps
+setup uncertainty) and the fast corner (FF, hold, 8 ps uncertainty), with
+typical-only SRAM views derated by 10%. Before detailed routing they rest on
+estimated parasitics, so they are estimates. Runs N1 and N1b are recorded in
+runs/n1_route.rst.
 
 ## Status
 
-STATUS_TEXT
+Closed:
+- The specification and interface (doc/), the review table
+  (doc/design_review.rst), the reference model and its generated cases.
+- The full-size RTL at two lanes, frozen at commit c0e0ea1 (see below).
+- The self-checking bench with ten runs. Coverage (100% of lines, 99.63% of
+  branches) and mutants (29 of 30 caught) run in CI.
+- Functional and shift constraints, and the flow with the project's hooks from
+  floorplan to GDS: designed floorplan, power grid to M9, scan swap and eight
+  chains stitched by location, a clock tree with the SRAM clock pins on the
+  register tree, repair at both corners after the tree, global and detailed
+  routing on M1 to M7.
+- The project's own checks: four-state simulation, scan shift through every
+  chain, netlist latency per bank and end to end, SLVT share and utilization.
+  Each was seen to fail once on a bad input.
+- IR feed points on the M9 straps, 50 um apart on each rail, in the sign-off
+  configuration.
+
+Open:
+- Timing after global route. The clock tree meets setup and hold with
+  placement parasitics (run N1), but global-route parasitics put 2,112
+  endpoints behind. The flow's full repair reached -45.4 ps and was stopped,
+  and the repair of the worst 5% was not run to the end. The worst paths are
+  the F0 position into the F1 hash, the head-pointer update and the bank read
+  data into the lane lines.
+- Detailed routing, the GDS and the full sign-off run. Run N1b, routed with no
+  repair at global route, was still in detailed routing when these figures
+  were written, so no signoff run on a routed GDS exists yet, and no ECO stage
+  on the routed database.
+- The scan-shift and netlist-latency simulations, the SLVT share and the IR
+  drop have not run on a final database.
+- One mutant survives, an inverted clock on a queue entry's clock gate. It
+  loads the same registered value at the falling edge, so no port can show
+  it, and it is listed in signoff/pending.
 
 The design is not signed off. Every known miss is listed in signoff/pending
 with its figure.
