@@ -29,7 +29,7 @@ R1    Clock tree and global route          e6f5485   global route        -340.6 
 P4    Placement after the issue change     194a76b   detailed placement  -19.7      -633.3     66    -         -    7,988      Placement after the issue-stage change
 C1    Clock tree and global route on P4    45702eb   global route        -76.6      -2,141.7   0     0         -    8,428      Clock tree and global route on placement P4
 N1    Slot-gate netlist, repaired route    f84b8bf   global route        -45.4      -6,947.9   -     0         -    8,575      First full pass to GDS and sign-off
-N1b   N1 routed with no repair at GRT      f84b8bf   N1B_STAGE           N1B_WNS    N1B_TNS    N1B_H N1B_OV    N1B  N1B_AREA   First full pass to GDS and sign-off
+N1b   N1 routed with no repair at GRT      f84b8bf   global route        -421.1     -198,651   643   0         -    8,584      First full pass to GDS and sign-off
 ====  ===================================  ========  ==================  =========  =========  ====  ========  ===  =========  ======================================
 
 The records are in this folder, one file for each run.
