@@ -84,3 +84,47 @@ route, the final report and the GDS. Its stage report at global route:
    hold fast:  WNS -103.1 ps, TNS -15675.8 ps
    failing endpoints, either corner: setup 2336, hold 643
    standard cells: 67454, area 8583.9 um2
+
+The worst setup path of run N1b at global route runs from the emitter's B5
+valid flag into an offset register, through nets that had no slew repair
+(402 ps on one gate's output). The gated branches of the byte buffer's slots
+are clocked up to 196 ps apart at the fast corner, which is where the worst
+hold misses lie (shift paths into slot registers).
+
+.. code-block:: text
+
+   Startpoint: u_emitter.b5_valid$_SDFF_PP0_
+   Endpoint: u_emitter.offset_q[0][3]$_DFFE_PP_
+                         435.4  435.4   clock network delay (propagated)
+        29   29.7  140.2  134.6 1197.2 v place8315/Y (BUFx2_ASAP7_75t_L)
+         1   25.4  402.4  207.2 1404.4 ^ _104479_/Y (NOR2x1_ASAP7_75t_R)
+         1   27.1  435.9  264.3 1668.7 ^ _104480_/Y (AO21x1_ASAP7_75t_R)
+                         375.2 1375.2   clock network delay (propagated)
+                               -421.1   slack (VIOLATED)
+
+   u_ingress.g_slot[7].data_q[37]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  410.04  306.97 -103.07 (VIOLATED)
+    213.16 source latency u_ingress.g_slot[15].data_q[33]$_DFF_P_/CLK ^
+   -391.03 target latency u_ingress.g_slot[7].data_q[31]$_DFF_P_/CLK ^
+   -195.67 hold skew
+
+The picture below shows run N1's clock-tree database (flops coloured by unit).
+The byte buffer's slot registers (orange) are spread over the whole die, down
+into the bank channels, because each slot feeds every lane. Their gated
+branches are therefore wide, which explains both the early gate clock of run
+C1 and the skew between slots at global route.
+
+.. image:: n1_clock_tree.png
+
+4. Detailed route
+=================
+
+DETAILED_ROUTE_STATUS
+
+5. Not done
+===========
+
+* The repair after global route of run N1 (worst 5% of the endpoints) and its
+  detailed route did not finish within the session, and no ECO stage on the
+  routed database exists yet.
+* No full sign-off run on a routed GDS exists yet, and the project's own
+  checks have run on the clock-tree database only.

@@ -7,7 +7,7 @@ eight SRAM banks, and sends Zstandard sequences and literals on two 64-bit
 AXI4-Stream ports, at one position per cycle. It is hardened flat in ASAP7 at
 1.0 GHz with 12 row-table and 8 window macros.
 
-![Placement of run P4: flops coloured by unit, other cells grey, macros dark](runs/p4_placement.png)
+![Clock-tree database of run N1: flops coloured by unit, other cells grey, macros dark](runs/n1_clock_tree.png)
 
 ## Targets and results
 
