@@ -118,7 +118,25 @@ C1 and the skew between slots at global route.
 4. Detailed route
 =================
 
-DETAILED_ROUTE_STATUS
+Run N1b's detailed route (10 threads) started at the global-route database
+and took 55 minutes for its first pass, which left 27,178 violations, most of
+them on M2. The run was stopped during the second pass when the session's
+results were handed over, so no routed database, GDS or sign-off run exists
+from it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27178.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1992     61    417      6    299     15    105      3     86      4      4
+   eolKeepOut           0   8523      0    896      0    799      0     93      0      3      0      0
+   Recheck             17   4808      0   3215      0   1008      0    370      0    135      0     38
+   Total wire length = 763860 um.
+
+Most first-pass markers are end-of-line keep-outs and shorts on M2, where the
+cells' pins are reached. The M2 capacity given to global routing (an
+adjustment of 0.40) is the first setting to revisit, together with the spread
+of the byte buffer's registers, which drives the long nets.
 
 5. Not done
 ===========
