@@ -65,9 +65,10 @@ Open:
   the F0 position into the F1 hash, the head-pointer update and the bank read
   data into the lane lines.
 - Detailed routing, the GDS and the full sign-off run. Run N1b, routed with no
-  repair at global route, was still in detailed routing when these figures
-  were written, so no signoff run on a routed GDS exists yet, and no ECO stage
-  on the routed database.
+  repair at global route, left 27,178 violations after the router's first pass
+  (mostly on M2) and was stopped in its second pass, so no routed database,
+  GDS or sign-off run on a routed GDS exists yet, and no ECO stage on the
+  routed database. `make signoff` is written but has not run to the end.
 - The scan-shift and netlist-latency simulations, the SLVT share and the IR
   drop have not run on a final database.
 - One mutant survives, an inverted clock on a queue entry's clock gate. It
