@@ -33,6 +33,14 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
+# Queue fill bench
+# It binds a checker to every clock gate, which the top-level testbench may
+# not do, so it counts for coverage and mutants only.
+[[extra_bench]]
+top      = "queue_fill_tb"
+files    = ["tests/queue_fill/gate_phase_check.sv", "tests/queue_fill/queue_fill_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Constant outputs
 # Bits 63 to 50 of a sequence record are zero by the record format
 # (interface, section 3.1), so synthesis ties those outputs low.

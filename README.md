@@ -46,7 +46,13 @@ Closed:
   (doc/design_review.rst), the reference model and its generated cases.
 - The full-size RTL at two lanes, frozen at commit c0e0ea1 (see below).
 - The self-checking bench with ten runs. Coverage (100% of lines, 99.63% of
-  branches) and mutants (29 of 30 caught) run in CI.
+  branches) and mutants (30 of 30 caught) run in CI. The top-level bench
+  alone catches 29. The thirtieth, an inverted clock on the gate of queue
+  entry 6, changes no output, because a pop of that entry in its push cycle
+  needs 17 positions between F0 and B0 where the issue credit allows 16
+  (specification, section 3.5). It is caught by a second bench
+  (tests/queue_fill) that fills the queue behind stalled outputs and checks
+  that every gated clock rises only with `clk`.
 - Functional and shift constraints, and the flow with the project's hooks from
   floorplan to GDS: designed floorplan, power grid to M9, scan swap and eight
   chains stitched by location, a clock tree with the SRAM clock pins on the
@@ -117,12 +123,6 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   4,346); later passes were still running when this landing was made.
 - IR drop: 8.93% on VDD and 12.49% on VSS signed off in run F1, against 3%;
   the resized grid is an estimate until a rebuilt design is signed off.
-- One mutant survives, an inverted clock on queue entry 6's clock gate. The
-  entry then takes the same data at the falling edge of the cycle that
-  pushes it, and only a pop of that entry at the next rising edge could see
-  the difference, which needs 17 positions between F0 and B0 where the
-  issue credit allows 16 (specification, section 3.5). The back-pressure run
-  fills the queue to that limit and the mutant changes no output.
 
 ## RTL freeze
 
@@ -170,7 +170,7 @@ The own checks take `CHECK_DB` or `GATE_DB` (default: the final database).
 | rtl/ | SystemVerilog RTL, one module per file, and the project's SRAM models in rtl/models |
 | tb/ | Top-level testbench |
 | model/ | Python reference model and the case generator |
-| tests/ | Generated bench cases, and the benches of the four-state, scan-shift and netlist-latency checks |
+| tests/ | Generated bench cases, the queue-fill bench of sign-off's coverage and mutant checks, and the benches of the four-state, scan-shift and netlist-latency checks |
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | ORFS settings and Tcl hooks, stage by stage |
 | scripts/ | The project's own checks and pictures |
