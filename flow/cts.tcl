@@ -143,6 +143,265 @@ set ::clock_tree_built 1
 source $::env(FUNCTION_SDC)
 estimate_parasitics -placement
 
+# =============================================================================
+# Macro clock taps chosen by arrival
+# =============================================================================
+# The nearest tap is not always early enough. Row-table macro 2 stands at the
+# west end of the row, where the register tree has no net close by: its
+# buffer tapped the tree 33 to 39 um away and the macro's clock arrived about
+# 90 ps after the registers that drive its inputs (runs E3 and E4). With the
+# macro's 50 ps hold time the hold repair then put delay on its write data,
+# which cost 510 ps of setup at global route in run E4.
+#
+# Each macro's target is the mean clock arrival of the registers in the fan-in
+# of its inputs. Arrivals are the fast corner's (arrival_min_rise), where hold
+# at the macro inputs is judged. The delay from a buffer's input to the
+# macro's clock pin is fitted against the buffer's distance to the pin over
+# all macros (delay = a + b * distance). A macro that arrives more than 15 ps
+# after its target is moved to the tap, on any net of the register tree above
+# the leaves, whose predicted arrival is closest to the target. Lateness
+# counts twice as much as earliness there.
+
+set macro_tap_tolerance 15.0
+
+proc sta_pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc pin_arrival {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { return "" }
+  set arrival [get_property $pin arrival_min_rise]
+  if {$arrival eq "" || abs($arrival) > 1e6} { return "" }
+  return $arrival
+}
+
+# Buffered nets of a clock tree, from the root down to the nets above the leaves
+proc tree_nets {net flop_pins} {
+  set nets {}
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+    if {$cell eq "" || ![get_property $cell is_buffer]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend below [$output getNet]
+      }
+    }
+  }
+  # A net whose buffers drive only leaves, or nothing, ends the walk one
+  # level above the leaves, as the first choice above does.
+  set has_subtree 0
+  foreach child $below {
+    set sub [tree_nets $child $flop_pins]
+    if {[llength $sub] > 0 || [llength [tree_leaves $child $flop_pins]] > 0} {
+      lappend nets {*}$sub
+      set has_subtree 1
+    }
+  }
+  if {$has_subtree} {
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Mean fast-corner clock arrival of the registers that drive a macro's inputs
+set flop_of_cell {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set flop_of_cell [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+}
+
+set macro_buffers {}
+set index 0
+dict for {macro_name entries} $macro_pins {
+  dict set macro_buffers $macro_name [$block findInst clkbuf_macro_$index]
+  incr index
+}
+
+set fit_points {}
+set macro_state {}
+dict for {macro_name entries} $macro_pins {
+  set inst [$block findInst $macro_name]
+  set sta_name [string map {\\ {}} $macro_name]
+  set clock_terms [lmap entry $entries {lindex $entry 0}]
+  set data_pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[lsearch -exact $clock_terms $iterm] >= 0} continue
+    if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    lappend data_pins [get_pins $sta_name/[[$iterm getMTerm] getName]]
+  }
+  set arrivals {}
+  foreach cell [get_fanin -to $data_pins -flat -startpoints_only -only_cells] {
+    set cell_name [get_full_name $cell]
+    if {![dict exists $flop_of_cell $cell_name]} continue
+    set arrival [pin_arrival [dict get $flop_of_cell $cell_name]]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {[llength $arrivals] == 0} {
+    error "cts.tcl: no register drives the inputs of $macro_name"
+  }
+  set target [expr {([tcl::mathop::+ {*}$arrivals]) / [llength $arrivals]}]
+
+  set buffer [dict get $macro_buffers $macro_name]
+  set macro_pin [sta_pin_name [lindex $clock_terms 0]]
+  set buffer_input ""
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} { set buffer_input $term }
+  }
+  set arrival [pin_arrival $macro_pin]
+  set input_arrival [pin_arrival [sta_pin_name $buffer_input]]
+  if {$arrival eq "" || $input_arrival eq ""} {
+    error "cts.tcl: no clock arrival at $macro_pin or its buffer"
+  }
+  lassign [[lindex $clock_terms 0] getAvgXY] found pin_x pin_y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distance [expr {double(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / $dbu}]
+  lappend fit_points [list $distance [expr {$arrival - $input_arrival}]]
+  dict set macro_state $macro_name [list $target $arrival $pin_x $pin_y $buffer $buffer_input]
+  puts [format "Macro clock before: %s target %.1f ps, arrival %.1f ps (%+.1f), %d registers, tap %.1f um" \
+          $macro_name $target $arrival [expr {$arrival - $target}] [llength $arrivals] $distance]
+}
+
+# Least-squares line through (distance, buffer input to macro pin delay)
+proc fit_line {points} {
+  set n [llength $points]
+  set sx 0.0; set sy 0.0; set sxx 0.0; set sxy 0.0
+  foreach point $points {
+    lassign $point x y
+    set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    set sxx [expr {$sxx + $x * $x}]; set sxy [expr {$sxy + $x * $y}]
+  }
+  set denominator [expr {$n * $sxx - $sx * $sx}]
+  if {$n < 2 || abs($denominator) < 1e-9} {
+    error "cts.tcl: too few macro taps to fit the tap delay"
+  }
+  set b [expr {($n * $sxy - $sx * $sy) / $denominator}]
+  return [list [expr {($sy - $b * $sx) / $n}] $b]
+}
+
+proc tap_cost {late} {
+  return [expr {$late > 0 ? 2.0 * $late : -$late}]
+}
+
+proc move_tap {buffer buffer_input net x y} {
+  $buffer_input disconnect
+  $buffer_input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Candidate taps: every sink pin on the tree's nets above the leaves, with
+# its own arrival
+set candidates {}
+foreach root_name [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]] {
+  foreach net [tree_nets [$block findNet $root_name] $flop_pins] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set arrival [pin_arrival [sta_pin_name $iterm]]
+      if {$arrival eq ""} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend candidates [list $root_name $net $x $y $arrival]
+    }
+  }
+}
+puts "Macro tap candidates: [llength $candidates]"
+
+# The line predicts only within the distances it was fitted on, and a tap
+# adds its load to the net it joins, so every move is measured, and a move
+# that comes out worse is taken back. From the third round the buffer stands
+# three quarters of the way to the macro, which splits the long wire of a
+# macro far from the tree between the tap's net and the buffer. The wire then
+# counts half in the prediction, which row-table macros 2 and 8 bore out
+# (about 0.5 and 0.36 of the line's slope).
+set max_tap_distance 60.0
+set tried {}
+for {set round 1} {$round <= 5} {incr round} {
+  set fraction [expr {$round >= 3 ? 0.75 : 0.0}]
+  set wire_share [expr {$round >= 3 ? 0.5 : 1.0}]
+  set max_distance [expr {$round >= 3 ? 1.5 * $max_tap_distance : $max_tap_distance}]
+  lassign [fit_line $fit_points] fit_a fit_b
+  puts [format "Macro tap delay, round %d: %.1f ps + %.2f ps/um over %d taps" \
+          $round $fit_a $fit_b [llength $fit_points]]
+
+  set moves {}
+  dict for {macro_name state} $macro_state {
+    lassign $state target arrival pin_x pin_y buffer buffer_input
+    if {$arrival - $target <= $macro_tap_tolerance} continue
+    set root_name [lindex [lindex [dict get $macro_pins $macro_name] 0] 1]
+    set best ""
+    set best_cost [tap_cost [expr {$arrival - $target}]]
+    foreach candidate $candidates {
+      lassign $candidate candidate_root net x y candidate_arrival
+      if {$candidate_root ne $root_name} continue
+      if {[dict exists $tried "$macro_name $x $y $fraction"]} continue
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      if {$distance > $max_distance} continue
+      set predicted [expr {$candidate_arrival + $fit_a + $wire_share * $fit_b * $distance}]
+      set cost [tap_cost [expr {$predicted - $target}]]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net $x $y $predicted $distance]
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best net x y predicted distance
+    dict set tried "$macro_name $x $y $fraction" 1
+    set old [list [$buffer_input getNet] {*}[$buffer getLocation]]
+    set x [expr {round($x + $fraction * ($pin_x - $x))}]
+    set y [expr {round($y + $fraction * ($pin_y - $y))}]
+    move_tap $buffer $buffer_input $net $x $y
+    dict set moves $macro_name [list $old $distance $predicted]
+  }
+  if {[dict size $moves] == 0} break
+
+  estimate_parasitics -placement
+  set reverted 0
+  dict for {macro_name move} $moves {
+    lassign $move old distance predicted
+    lassign [dict get $macro_state $macro_name] target arrival pin_x pin_y buffer buffer_input
+    set macro_pin [sta_pin_name [lindex [lindex [dict get $macro_pins $macro_name] 0] 0]]
+    set measured [pin_arrival $macro_pin]
+    set input_arrival [pin_arrival [sta_pin_name $buffer_input]]
+    if {$fraction == 0.0} {
+      lappend fit_points [list $distance [expr {$measured - $input_arrival}]]
+    }
+    if {[tap_cost [expr {$measured - $target}]] < [tap_cost [expr {$arrival - $target}]]} {
+      dict set macro_state $macro_name [list $target $measured $pin_x $pin_y $buffer $buffer_input]
+      puts [format "Macro clock, round %d: %s on %s, %.1f um, arrival %.1f ps (%+.1f, predicted %.1f)" \
+              $round $macro_name [[$buffer_input getNet] getName] $distance $measured \
+              [expr {$measured - $target}] $predicted]
+    } else {
+      move_tap $buffer $buffer_input {*}$old
+      incr reverted
+      puts [format "Macro clock, round %d: %s kept its tap on %s, the tried one gave %.1f ps (predicted %.1f)" \
+              $round $macro_name [[lindex $old 0] getName] $measured $predicted]
+    }
+  }
+  if {$reverted > 0} {
+    estimate_parasitics -placement
+  }
+
+  # A move shifts the macros that share its net, so every macro is measured
+  # again for the next round.
+  dict for {macro_name state} $macro_state {
+    lassign $state target arrival pin_x pin_y buffer buffer_input
+    set macro_pin [sta_pin_name [lindex [lindex [dict get $macro_pins $macro_name] 0] 0]]
+    lset state 1 [pin_arrival $macro_pin]
+    dict set macro_state $macro_name $state
+  }
+}
+
+dict for {macro_name state} $macro_state {
+  lassign $state target arrival pin_x pin_y buffer buffer_input
+  set macro_pin [sta_pin_name [lindex [lindex [dict get $macro_pins $macro_name] 0] 0]]
+  set after [pin_arrival $macro_pin]
+  puts [format "Macro clock after: %s target %.1f ps, arrival %.1f ps (%+.1f), tap on %s" \
+          $macro_name $target $after [expr {$after - $target}] [[$buffer_input getNet] getName]]
+}
+
 report_clock_skew
 
 # =============================================================================
