@@ -214,9 +214,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 set macro_buffers {}
+set macro_index {}
+set ::macro_taps {}
 set index 0
 dict for {macro_name entries} $macro_pins {
   dict set macro_buffers $macro_name [$block findInst clkbuf_macro_$index]
+  dict set macro_index $macro_name $index
   incr index
 }
 
@@ -261,6 +264,8 @@ dict for {macro_name entries} $macro_pins {
   set distance [expr {double(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / $dbu}]
   lappend fit_points [list $distance [expr {$arrival - $input_arrival}]]
   dict set macro_state $macro_name [list $target $arrival $pin_x $pin_y $buffer $buffer_input]
+  dict set ::macro_taps $macro_name [list [dict get $macro_index $macro_name] $buffer $buffer_input \
+    $pin_x $pin_y [list [$buffer_input getNet] $buffer_x $buffer_y 0.0]]
   puts [format "Macro clock before: %s target %.1f ps, arrival %.1f ps (%+.1f), %d registers, tap %.1f um" \
           $macro_name $target $arrival [expr {$arrival - $target}] [llength $arrivals] $distance]
 }
@@ -286,11 +291,48 @@ proc tap_cost {late} {
   return [expr {$late > 0 ? 2.0 * $late : -$late}]
 }
 
-proc move_tap {buffer buffer_input net x y} {
-  $buffer_input disconnect
-  $buffer_input connect $net
-  $buffer setLocation $x $y
+# A tap is {net x y fraction}. At a fraction of zero the macro's buffer sits
+# on the tap's net at the tap. Otherwise a second buffer at the tap drives the
+# macro's buffer, which stands that fraction of the way to the macro, so that
+# the tree's net carries one buffer input and no long wire.
+proc apply_tap {macro_name tap} {
+  upvar #0 macro_taps macro_taps
+  set block [ord::get_db_block]
+  lassign [dict get $macro_taps $macro_name] index buffer buffer_input pin_x pin_y current
+  lassign $tap net x y fraction
+  set driver [$block findInst clkbuf_macro_tap_$index]
+  if {$driver ne "NULL"} {
+    set driver_net [$block findNet clknet_macro_tap_$index]
+    $buffer_input disconnect
+    foreach term [$driver getITerms] { $term disconnect }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driver_net
+  } else {
+    $buffer_input disconnect
+  }
+  if {$fraction == 0.0} {
+    $buffer_input connect $net
+    $buffer setLocation $x $y
+  } else {
+    set master [[$buffer getMaster] getName]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_macro_tap_$index]
+    set driver_net [odb::dbNet_create $block clknet_macro_tap_$index]
+    $driver_net setSigType CLOCK
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $net
+      } elseif {[$term isOutputSignal]} {
+        $term connect $driver_net
+      }
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    $buffer_input connect $driver_net
+    $buffer setLocation [expr {round($x + $fraction * ($pin_x - $x))}] \
+      [expr {round($y + $fraction * ($pin_y - $y))}]
+  }
   $buffer setPlacementStatus PLACED
+  dict set macro_taps $macro_name [list $index $buffer $buffer_input $pin_x $pin_y $tap]
 }
 
 # Candidate taps: every sink pin on the tree's nets above the leaves, with
@@ -311,16 +353,17 @@ puts "Macro tap candidates: [llength $candidates]"
 
 # The line predicts only within the distances it was fitted on, and a tap
 # adds its load to the net it joins, so every move is measured, and a move
-# that comes out worse is taken back. From the third round the buffer stands
-# three quarters of the way to the macro, which splits the long wire of a
-# macro far from the tree between the tap's net and the buffer. The wire then
-# counts half in the prediction, which row-table macros 2 and 8 bore out
-# (about 0.5 and 0.36 of the line's slope).
+# that comes out worse is taken back. From the third round the macro's buffer
+# stands three quarters of the way to the macro, driven by a second buffer at
+# the tap. A long wire hung on an upper net of the tree slowed its whole
+# branch (run E5, 92 ps on one buffer at global route), and the second buffer
+# keeps that wire off the tree. The wire then counts half in the prediction.
 set max_tap_distance 60.0
 set tried {}
 for {set round 1} {$round <= 5} {incr round} {
   set fraction [expr {$round >= 3 ? 0.75 : 0.0}]
   set wire_share [expr {$round >= 3 ? 0.5 : 1.0}]
+  set buffers [expr {$round >= 3 ? 2 : 1}]
   set max_distance [expr {$round >= 3 ? 1.5 * $max_tap_distance : $max_tap_distance}]
   lassign [fit_line $fit_points] fit_a fit_b
   puts [format "Macro tap delay, round %d: %.1f ps + %.2f ps/um over %d taps" \
@@ -339,7 +382,7 @@ for {set round 1} {$round <= 5} {incr round} {
       if {[dict exists $tried "$macro_name $x $y $fraction"]} continue
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
       if {$distance > $max_distance} continue
-      set predicted [expr {$candidate_arrival + $fit_a + $wire_share * $fit_b * $distance}]
+      set predicted [expr {$candidate_arrival + $buffers * $fit_a + $wire_share * $fit_b * $distance}]
       set cost [tap_cost [expr {$predicted - $target}]]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -349,10 +392,8 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$best eq ""} continue
     lassign $best net x y predicted distance
     dict set tried "$macro_name $x $y $fraction" 1
-    set old [list [$buffer_input getNet] {*}[$buffer getLocation]]
-    set x [expr {round($x + $fraction * ($pin_x - $x))}]
-    set y [expr {round($y + $fraction * ($pin_y - $y))}]
-    move_tap $buffer $buffer_input $net $x $y
+    set old [lindex [dict get $::macro_taps $macro_name] 5]
+    apply_tap $macro_name [list $net $x $y $fraction]
     dict set moves $macro_name [list $old $distance $predicted]
   }
   if {[dict size $moves] == 0} break
@@ -364,17 +405,17 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign [dict get $macro_state $macro_name] target arrival pin_x pin_y buffer buffer_input
     set macro_pin [sta_pin_name [lindex [lindex [dict get $macro_pins $macro_name] 0] 0]]
     set measured [pin_arrival $macro_pin]
-    set input_arrival [pin_arrival [sta_pin_name $buffer_input]]
     if {$fraction == 0.0} {
+      set input_arrival [pin_arrival [sta_pin_name $buffer_input]]
       lappend fit_points [list $distance [expr {$measured - $input_arrival}]]
     }
     if {[tap_cost [expr {$measured - $target}]] < [tap_cost [expr {$arrival - $target}]]} {
       dict set macro_state $macro_name [list $target $measured $pin_x $pin_y $buffer $buffer_input]
       puts [format "Macro clock, round %d: %s on %s, %.1f um, arrival %.1f ps (%+.1f, predicted %.1f)" \
-              $round $macro_name [[$buffer_input getNet] getName] $distance $measured \
+              $round $macro_name [[lindex [dict get $::macro_taps $macro_name] 5 0] getName] $distance $measured \
               [expr {$measured - $target}] $predicted]
     } else {
-      move_tap $buffer $buffer_input {*}$old
+      apply_tap $macro_name $old
       incr reverted
       puts [format "Macro clock, round %d: %s kept its tap on %s, the tried one gave %.1f ps (predicted %.1f)" \
               $round $macro_name [[lindex $old 0] getName] $measured $predicted]
@@ -398,8 +439,10 @@ dict for {macro_name state} $macro_state {
   lassign $state target arrival pin_x pin_y buffer buffer_input
   set macro_pin [sta_pin_name [lindex [lindex [dict get $macro_pins $macro_name] 0] 0]]
   set after [pin_arrival $macro_pin]
-  puts [format "Macro clock after: %s target %.1f ps, arrival %.1f ps (%+.1f), tap on %s" \
-          $macro_name $target $after [expr {$after - $target}] [[$buffer_input getNet] getName]]
+  lassign [lindex [dict get $::macro_taps $macro_name] 5] tap_net tap_x tap_y fraction
+  puts [format "Macro clock after: %s target %.1f ps, arrival %.1f ps (%+.1f), tap on %s%s" \
+          $macro_name $target $after [expr {$after - $target}] [$tap_net getName] \
+          [expr {$fraction > 0.0 ? " through a second buffer" : ""}]]
 }
 
 report_clock_skew
