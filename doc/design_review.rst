@@ -157,6 +157,16 @@ covers it. A fix that no routed run has judged yet is marked open.
      - moderate
      - The round routes every net globally before its incremental route.
      - open
+   * - L7
+     - Row-table macro 2, at the west end of the row, was clocked 62.5 ps after the registers that drive it on its nearest tap (about 90 ps in run E4), which cost 127.1 ps of hold and, after repair, 510.3 ps of setup on its write data.
+     - serious
+     - Macro clock taps chosen by measured arrival against the mean of each macro's fan-in registers (specification 6.1).
+     - run E5: row-table macros within -8.2 to +14.7 ps of their targets at the tree step; routed sign-off open
+   * - L8
+     - The moved macro buffers of L7, three quarters of the way to their macros, hung 306 um of guide on the tree net ``clknet_2_0_0_clk_regs``, and its branch arrived 128 ps after the capture flop of the worst path at global route (setup -111.9 ps).
+     - serious
+     - A second buffer at the tap drives the moved buffer, so that the tree's net carries one buffer input.
+     - run E7 at the tree step; global route open
 
 4. Review of the floorplan change
 =================================

@@ -392,8 +392,17 @@ the wire model of M5. It has three parts:
   Each of the 53 gates has a tree of its own below it, with as many levels as
   the register tree, so that the gated flops are clocked level with the rest.
 * The SRAM clock pins, which are taken off the tree before it is built and
-  hung on the register tree one level above its leaves, each behind a buffer
-  of its own, so that the macros are clocked level with the registers.
+  hung on the register tree, each behind a buffer of its own, so that the
+  macros are clocked level with the registers that drive them. The buffer
+  first taps the nearest net one level above the leaves. A macro whose clock
+  then arrives more than 15 ps after the mean of its fan-in registers (fast
+  corner, placement parasitics) is moved to an earlier net of the tree, and
+  each move is measured and taken back if it comes out worse. From the third
+  round the buffer stands three quarters of the way from the tap to the
+  macro, driven by a second buffer at the tap, so that no tree net carries
+  the long wire. In run E7 the twelve row-table macros ended between -20.4
+  and +14.3 ps of their targets (macro 2 at +62.5 ps on its nearest tap),
+  and the banks between -33.9 and +74.8 ps. Bank 5 found no earlier tap.
 
 Every port budget counts from the mean clock arrival at the registers, and
 the port registers must stay within 50 ps of it. The insertion delay by group
