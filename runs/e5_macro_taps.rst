@@ -80,4 +80,33 @@ net carries their long wires (306 um of guide against 147 um of HPWL), and
 the whole branch below it is late. Placement parasitics did not show it. The
 next change keeps those wires off the tree with a second buffer at the tap.
 
-Not checked here: detailed routing, sign-off and port-register skew.
+3. Detailed routing
+===================
+
+The router ran on run E5's global-route database at 14 threads with no cap
+on its passes, and reached zero violations after nine passes, in 2 h 40 min
+and 37.6 GB. Runs E3 and F1 stood at 5,722 and 4,346 after pass 2, where
+run F1 was stopped by its cap and run E3's later passes were not read. Here
+pass 3 dropped to 274:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      30,509
+1      5,980
+2      5,125
+3      274
+4      54
+5      12
+6      9
+7      9
+8      0
+=====  ==========
+
+The report after pass 5 held twelve markers: metal spacing and end-of-line
+keep-outs to VSS and VDD on M3, at x of 13.3 um (the west pin band) and
+near x of 100 um by bank 2 and bank 7's read data, and one M2 short there.
+The routed wire is 723,905 um with 849,464 vias. The ECO stage and sign-off
+follow in the same build.
+
+Not checked here: port-register skew.

@@ -18,7 +18,10 @@ with its own extraction, and its DRC column counts the router's violations.
 R1's TNS is read from the repair log and is approximate. E1's and E2's
 slack is from global routing before any repair, and E1's area from the tree
 step. E3's and E4's are after the repair at global route; their overflow cleared
-only at the 30th and 17th extra pass. Hold is the count of hold violations at the fast corner. Area is
+only at the 30th and 17th extra pass. E5's slack is from the routed
+database, extracted by the ECO stage before its repair, and its area from
+global route; E6's is from global route before repair, and E7's after it.
+Their overflow cleared at the 10th, 15th and 13th extra pass. Hold is the count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
 
@@ -39,6 +42,9 @@ E1    Port flops at pins, clock clusters   6834c7f   global route        -694.7 
 E2    West pin window, resized grid        47f7fcd   global route        -386.4     -121,874   -     0         -      -          West pin window and the resized grid
 E3    Table at north edge, pins spread     3822954   global route        -13.4      -16        0     0         -      8,825      Row table at the north edge, west pins spread
 E4    Port flops at half density           185e8a0   global route        -510.3     -44,898    1     0         -      8,876      Port flops at half density
+E5    Macro taps by arrival, routed        32543f8   detailed route      -135.3     -5,192     2     0         0      8,793      Macro clock taps chosen by arrival
+E6    One site of cell padding             32543f8   global route        -347.0     -89,651    -     0         -      -          One site of cell padding at global route
+E7    Second buffer at macro taps          6c4b8c9   global route        -23.8      -49        1     0         -      8,799      A second buffer at each moved macro tap
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.

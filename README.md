@@ -93,6 +93,12 @@ Closed:
   under `[[allow]]`, and `signoff run --only structure` on run F1's netlist
   then passed (7 of 7 items).
 
+- Macro clock taps chosen by measured arrival (commits 32543f8 and
+  6c4b8c9). Each SRAM is clocked against the mean of the registers that
+  drive it, and a macro far from the tree gets a second buffer at its tap.
+  Run E7, at global route: setup -23.8 ps over four endpoints, hold -1.0 ps
+  on one, overflow cleared after 13 extra passes (runs/e7_tap_buffer.rst).
+  Row-table macro 2 went from +62.5 ps on its nearest tap to -3.6 ps.
 Open (not signed off; every miss stands in signoff/pending with its figure):
 - Routing: the router stopped after three passes (ROUTE_PASSES) with 4,346
   violations, which leave 258 shorts for LVS and DRC markers on M4 to V6.
@@ -109,18 +115,21 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   +0.1 ps (estimate), ended its hold repair at -0.6 ps on its own measure,
   and legalised the changes. Its
   detailed route was stopped for memory, so no mended database exists.
-- Global-route overflow: it still clears only with extra passes (30 in run
-  E3, 17 in run E4), over the abutted bank pair 1 and 2, where read data from
-  the lower read pins runs along M6.
-- Hold at the row-table macro inputs: in run E4 they missed hold by 127 ps
-  before repair at global route, and the repair's delay left setup at
-  -510.3 ps there (run E3: -13.4 ps overall). Macro 2, at the west end of
-  the row, is clocked about 90 ps after the registers that drive it, through
-  a clock buffer 33 to 39 um from its tree tap (runs/e4_half_density.rst);
-  the macro clock taps are to be chosen by arrival.
-- Detailed routing of the new floorplan: run E3's first three router passes
-  ended with 31,919, 6,771 and 5,722 violations (run F1: 28,327, 5,055 and
-  4,346); later passes were still running when this landing was made.
+- Global-route overflow: it still clears only with extra passes (10 in run
+  E5, 13 in run E7, 30 in run E3), in the west half of the return strip on
+  M2, M4 and M6 and over the abutted bank pair 1 and 2
+  (runs/e5_congestion.png).
+- Bank 5's clock arrives about 75 ps after its registers, since no earlier
+  tap of the tree lies within reach (runs E5 and E7). Its inputs take hold
+  buffers, with over 100 ps of setup to spare.
+- Detailed routing of the new floorplan reached zero violations for the
+  first time: run E5's router took nine passes (30,509, 5,980, 5,125, 274,
+  54, 12, 9, 9, 0) in 2 h 40 min at 14 threads (runs/e5_macro_taps.rst).
+  Routed and extracted, before the ECO stage, setup was -135.3 ps over 148
+  endpoints and hold -0.9 ps; the ECO stage and sign-off of that build are
+  recorded there.
+- One site of cell padding (run E6) lengthened the global-route wires by 12%
+  and doubled the setup loss at global route, so it is not used.
 - IR drop: 8.93% on VDD and 12.49% on VSS signed off in run F1, against 3%;
   the resized grid is an estimate until a rebuilt design is signed off.
 
