@@ -156,7 +156,7 @@ covers it. A fix that no routed run has judged yet is marked open.
      - The ECO round on the routed database stopped with RSZ-0074, since a database read from disk has no global routes.
      - moderate
      - The round routes every net globally before its incremental route.
-     - open
+     - run E5: the repair took setup from -135.3 to +1.0 ps, but the full global route gave every net a guide and the router routed them all again over the kept wires (1,971,438 violations at 60% of its first pass); open
    * - L7
      - Row-table macro 2, at the west end of the row, was clocked 62.5 ps after the registers that drive it on its nearest tap (about 90 ps in run E4), which cost 127.1 ps of hold and, after repair, 510.3 ps of setup on its write data.
      - serious

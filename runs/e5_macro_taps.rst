@@ -106,7 +106,44 @@ Pass   Violations
 The report after pass 5 held twelve markers: metal spacing and end-of-line
 keep-outs to VSS and VDD on M3, at x of 13.3 um (the west pin band) and
 near x of 100 um by bank 2 and bank 7's read data, and one M2 short there.
-The routed wire is 723,905 um with 849,464 vias. The ECO stage and sign-off
-follow in the same build.
+The routed wire is 723,905 um with 849,464 vias.
 
-Not checked here: port-register skew.
+4. ECO stage
+============
+
+The ECO stage (flow/eco.tcl) read the routed database and its own
+extraction:
+
+.. code-block:: text
+
+   eco.tcl before: setup slow WNS -135.3 ps TNS -5192.2 ps, hold fast WNS -0.9 ps TNS -1.2 ps
+   eco.tcl before: failing endpoints setup 148, hold 2
+   eco.tcl: 193 pins over their slew limit
+   eco.tcl: 67740 cells held in place, 1233 nets to route again
+
+Its repair inserted 35 buffers for slew and 237 for hold and took setup to
++1.0 ps, on the routed parasitics with the changed nets estimated. The worst
+path before repair ran into the hash's ``f1_row`` registers, as in run E5's
+global route. Its detailed route then failed:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 340382 vertical wires in 10 frboxes and 248171 horizontal wires in 6 frboxes.
+       Completing 60% with 1971438 violations.
+
+Track assignment took as many wires as the full route (339,149 vertical
+there), so the router routed every net again on top of the kept wires. The
+stage runs a full global route before the router, to avoid the crash of the
+incremental global route seen on run F1's database, and that gives every net
+a guide. The route was stopped. A working round must give guides only to
+the nets that it changed (incremental global route), or destroy every wire
+and route the whole design again from the guides.
+
+5. Final views
+==============
+
+The routed database before the ECO stage was taken through the final report
+and the GDS merge by hand, under a variant of its own, for the layout
+picture. Sign-off was not run on it in this session.
+
+Not checked here: port-register skew and sign-off.

@@ -107,14 +107,14 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   byte buffer's inputs about 200 ps of setup. Clock slew at the slot
   registers reaches 324.6 ps and port-register skew 149.4 ps, and 426 pins
   break the 0.32 ns slew limit.
-- The ECO stage (flow/eco.tcl) is now the last routing stage of `make
-  route`. It keeps the routed parasitics, with the nets it changes estimated
-  by placement, in place of incremental global routing (which stopped with
-  RSZ-0074, and after a full global route crashed in the router's pin-access
-  update). On run F1's routed database it took setup from -261.2 ps to
-  +0.1 ps (estimate), ended its hold repair at -0.6 ps on its own measure,
-  and legalised the changes. Its
-  detailed route was stopped for memory, so no mended database exists.
+- The ECO stage (flow/eco.tcl) is the last routing stage of `make route`.
+  On run E5's routed database it repaired setup from -135.3 ps to +1.0 ps
+  (routed parasitics, changed nets estimated) with 35 slew and 237 hold
+  buffers, but its detailed route, after a full global route, routed every
+  net again over the kept wires (1,971,438 violations at 60% of its first
+  pass) and was stopped. The round must route only the nets it changed
+  (runs/e5_macro_taps.rst). No mended database exists, and `make signoff`
+  stops there.
 - Global-route overflow: it still clears only with extra passes (10 in run
   E5, 13 in run E7, 30 in run E3), in the west half of the return strip on
   M2, M4 and M6 and over the abutted bank pair 1 and 2
@@ -126,8 +126,7 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   first time: run E5's router took nine passes (30,509, 5,980, 5,125, 274,
   54, 12, 9, 9, 0) in 2 h 40 min at 14 threads (runs/e5_macro_taps.rst).
   Routed and extracted, before the ECO stage, setup was -135.3 ps over 148
-  endpoints and hold -0.9 ps; the ECO stage and sign-off of that build are
-  recorded there.
+  endpoints and hold -0.9 ps. No sign-off run has judged it.
 - One site of cell padding (run E6) lengthened the global-route wires by 12%
   and doubled the setup loss at global route, so it is not used.
 - IR drop: 8.93% on VDD and 12.49% on VSS signed off in run F1, against 3%;
