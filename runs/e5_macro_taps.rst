@@ -143,7 +143,8 @@ and route the whole design again from the guides.
 ==============
 
 The routed database before the ECO stage was taken through the final report
-and the GDS merge by hand, under a variant of its own, for the layout
-picture. Sign-off was not run on it in this session.
+and the GDS merge by hand, under a variant of its own (``e5pre``), for the
+layout picture runs/e5_routed.png, drawn from that GDS by
+``klayout -zz -r scripts/routed_picture.py -rd gds=6_final.gds -rd png=runs/e5_routed.png -rd width=1600``.
 
 Not checked here: port-register skew and sign-off.
