@@ -129,8 +129,12 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   endpoints and hold -0.9 ps. No sign-off run has judged it.
 - One site of cell padding (run E6) lengthened the global-route wires by 12%
   and doubled the setup loss at global route, so it is not used.
-- IR drop: 8.93% on VDD and 12.49% on VSS signed off in run F1, against 3%;
-  the resized grid is an estimate until a rebuilt design is signed off.
+- Sign-off's routing and ir checks passed on run E5's routed database
+  (`--only routing,slack,clocks,electrical,ir`, before the ECO stage): no
+  router violation, and 2.13% static drop against 3% (run F1: 8.93% and
+  12.49%). The same run read setup -135.3 ps over 145 endpoints, hold
+  -0.9 ps on two, port-register skew 98.9 ps against 50 ps and 171 pins over
+  the slew limit at SS. DRC and LVS were not run on it.
 
 ## RTL freeze
 
