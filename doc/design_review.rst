@@ -146,7 +146,7 @@ covers it. A fix that no routed run has judged yet is marked open.
      - Static IR drop of 8.93% on VDD and 12.49% on VSS against 3%, with the row-table macros drawing 105 of the 187 mA.
      - serious
      - Grid sized from the current, with M6 and M7 straps of its own over the row table (specification 7.3).
-     - estimate 1.89% and 2.11%; sign-off open
+     - run E5: sign-off's ir check 2.13% on the routed database before its ECO round
    * - L5
      - Global route overflowed over the bank row, where M6 is the only horizontal layer (388 of 393 overflowing cells at the fifth extra pass of run E1).
      - serious
