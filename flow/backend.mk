@@ -11,7 +11,7 @@ FINAL_TCL := flow/final_setup.tcl
 $(STAMPS)/cts.sha: $(CTS_TCL) flow/config_backend.mk FORCE ; $(stamp)
 $(STAMPS)/grt.sha: $(GRT_TCL) FORCE ; $(stamp)
 $(STAMPS)/final.sha: $(FINAL_TCL) FORCE ; $(stamp)
-$(STAMPS)/eco.sha: flow/eco.tcl FORCE ; $(stamp)
+$(STAMPS)/eco.sha: flow/eco_extract.tcl flow/eco.tcl FORCE ; $(stamp)
 
 # =============================================================================
 # Stages
@@ -50,8 +50,11 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	  do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database (flow/eco.tcl), at the router's thread
-# count. It writes the routed database that the final step reads.
+# count. It writes the routed database that the final step reads. The routed
+# database is extracted first in a session of its own (flow/eco_extract.tcl),
+# since the router misreads wires that were extracted in its session.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

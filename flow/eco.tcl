@@ -2,9 +2,10 @@
 # eco.tcl : timing ECO on the routed database
 # =============================================================================
 # Run by backend.mk as the last routing stage, through ORFS's run target:
-# it reads the filled, routed database (5_3_fillcell.odb) and writes
-# 5_route.odb and 5_route.sdc, which the final step reads. One round:
-#   1. extract the routed wires and time both corners on them;
+# it reads the filled, routed database (5_3_fillcell.odb) and its extraction
+# (5_3_fillcell.spef, written by eco_extract.tcl in a session of its own), and
+# writes 5_route.odb and 5_route.sdc, which the final step reads. One round:
+#   1. time both corners on the routed wires' extraction;
 #   2. if setup, hold or slew misses, take the fillers out and keep the
 #      extracted parasitics, with changed nets estimated by placement;
 #   3. repair slew and load with scan_en free, setup in function, then hold
@@ -12,8 +13,9 @@
 #      keep their margin;
 #   4. legalise the new and resized cells, with every other cell locked;
 #   5. drop the wires of each net whose pins changed or moved, route every
-#      net globally and the open ones in detail, and fill again;
-#   6. extract and time again.
+#      net globally, keep the guides only of the nets without wires, route
+#      those in detail, and fill again;
+#   6. write the mended database, then extract and time it again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -21,11 +23,12 @@ source $::env(PRE_FINAL_REPORT_TCL)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/eco_routed.spef
+set spef $::env(RESULTS_DIR)/5_3_fillcell.spef
+if {![file exists $spef]} {
+  error "eco.tcl: $spef is missing; eco_extract.tcl writes it"
+}
 
 proc eco_time {label spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -141,13 +144,43 @@ dict for {name pins} $after {
 }
 puts "eco.tcl: $locked cells held in place, $changed nets to route again"
 
-# Every net is routed globally, which gives guides to the nets without
-# wires, and the detailed router keeps the wires that are left.
+# Every net is routed globally, so that the changed nets get guides that
+# count the others' tracks. Then the guides of every net that kept its wires
+# are cleared: the router reads those wires as initial routing, and track
+# assignment and its first passes work only on the nets with guides (10,153
+# vertical track wires against 340,382 with every guide kept, run E8).
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
-global_route
+global_route -allow_congestion
+set guided 0
+set wired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr wired
+  } elseif {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts "eco.tcl: $guided nets with guides to route, $wired nets keep their wires"
+if {$guided < $changed} {
+  # A changed net with pins on two or more cells needs a guide; a net with a
+  # single pin (a dangling output) has none, so this is only reported.
+  puts "eco.tcl: [expr {$changed - $guided}] changed nets have no guide"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr open_nets }
+}
+puts "eco.tcl: $open_nets nets without wires after detailed routing"
+if {$open_nets > 0} {
+  error "eco.tcl: $open_nets nets left unrouted"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -156,9 +189,13 @@ check_placement -verbose
 # 6. Timing after the round
 # =============================================================================
 
-eco_time after $spef
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
-
+# The database is written before this extraction, which reorders its wires.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+set spef_after $::env(RESULTS_DIR)/5_route_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_after
+eco_time after $spef_after
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
