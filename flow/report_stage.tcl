@@ -48,6 +48,71 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
 # =============================================================================
+# Port registers' clock arrival
+# =============================================================================
+# The registers that capture an input or launch an output, other than the
+# scan ports, against the mean arrival of all register clock pins, at the
+# slow corner (latest arrival) and the fast corner (earliest). The port
+# budgets count from that mean, so this shows how far each port register
+# stands from it at this stage's parasitics. A report for steering the
+# tree, with no limit applied.
+
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_regs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk scan_en} || [string match scan_in* $name]} continue
+  foreach cell [get_fanout -from $port -endpoints_only -flat -only_cells] {
+    set inst [get_full_name $cell]
+    if {[dict exists $clock_pin_of $inst]} { dict set port_regs $inst 1 }
+  }
+}
+foreach port [all_outputs] {
+  if {[string match scan_out* [get_full_name $port]]} continue
+  foreach cell [get_fanin -to $port -startpoints_only -flat -only_cells] {
+    set inst [get_full_name $cell]
+    if {[dict exists $clock_pin_of $inst]} { dict set port_regs $inst 1 }
+  }
+}
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  set sum 0.0
+  set count 0
+  dict for {inst pin} $clock_pin_of {
+    set arrival [get_property $pin $property]
+    if {$arrival eq "" || abs($arrival) > 1e6} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "report_stage.tcl: no register clock pin has an arrival"
+  }
+  set mean [expr {$sum / $count}]
+  set offsets {}
+  dict for {inst one} $port_regs {
+    set arrival [get_property [dict get $clock_pin_of $inst] $property]
+    if {$arrival eq "" || abs($arrival) > 1e6} continue
+    lappend offsets [list [expr {$arrival - $mean}] $inst]
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  set over50 0
+  set over30 0
+  foreach item $offsets {
+    set d [expr {abs([lindex $item 0])}]
+    if {$d > 50.0} { incr over50 }
+    if {$d > 30.0} { incr over30 }
+  }
+  puts [format "port registers %s: %d of %d register clock pins, mean arrival %.1f ps, earliest %+.1f ps, latest %+.1f ps, %d beyond 50 ps, %d beyond 30 ps" \
+          $corner [llength $offsets] $count $mean [lindex $offsets 0 0] [lindex $offsets end 0] $over50 $over30]
+  set n [llength $offsets]
+  foreach item [concat [lrange $offsets 0 4] [lrange $offsets [expr {max(5, $n - 10)}] end]] {
+    puts [format "  %+7.1f ps  %s" {*}$item]
+  }
+}
+
+# =============================================================================
 # Cells and area
 # =============================================================================
 # Fill and tap cells are left out of the count.
