@@ -155,8 +155,8 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L6
      - The ECO round on the routed database stopped with RSZ-0074, since a database read from disk has no global routes.
      - moderate
-     - The round routes every net globally before its incremental route.
-     - run E5: the repair took setup from -135.3 to +1.0 ps, but the full global route gave every net a guide and the router routed them all again over the kept wires (1,971,438 violations at 60% of its first pass); open
+     - The round routes every net globally, keeps the guides only of the nets whose wires it destroyed, and routes those in detail; it times the routed database from an extraction made in a session of its own (L9).
+     - run E5: 1,971,438 violations at 60% of the first pass; run E8: 7,260 after the first pass, stalled at 430 after six (409 metal-spacing markers on M1 and M2); open
    * - L7
      - Row-table macro 2, at the west end of the row, was clocked 62.5 ps after the registers that drive it on its nearest tap (about 90 ps in run E4), which cost 127.1 ps of hold and, after repair, 510.3 ps of setup on its write data.
      - serious
@@ -167,6 +167,16 @@ covers it. A fix that no routed run has judged yet is marked open.
      - serious
      - A second buffer at the tap drives the moved buffer, so that the tree's net carries one buffer input.
      - run E7 at the tree step; global route open
+   * - L9
+     - The ECO round's detailed route counted 1.2 million violations in its first pass: OpenRCX reorders each net's wire as it extracts, and the router, in the same session, misread every wire (1,286,052 violations at 30% of the pass with the extraction, 146 without it, on run E5's routed database).
+     - serious
+     - The routed database is extracted in a session of its own (flow/eco_extract.tcl), and the round writes its database before it extracts again.
+     - run E8; see L6
+   * - L10
+     - The ingress registers at the west pins hang on tree leaves 140 um from the root and arrived up to 67.5 ps after the mean clock arrival at SS at global route (run E7), and 98.9 ps routed (run E5), against 50 ps.
+     - serious
+     - Open. Port registers moved to earlier taps at the tree step (run E9) left one register at +58.2 ps, since the tree step's estimate puts them 35 to 40 ps earlier than global route does.
+     - run E9 at global route; open
 
 4. Review of the floorplan change
 =================================

@@ -169,8 +169,13 @@ if {$guided < $changed} {
   # single pin (a dangling output) has none, so this is only reported.
   puts "eco.tcl: [expr {$changed - $guided}] changed nets have no guide"
 }
+# The round's passes are bounded at 20, so that a route that stalls ends in
+# bounded time with its count in the log and the report: on run E5's
+# database the count went 7,260, 874, 654, 443, 431 and 430 over the first
+# six passes, of 9 to 29 minutes each, and stalled on 409 metal-spacing
+# markers on M1 and M2 that the first pass had left (run E8).
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 20 -verbose 1
 set open_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

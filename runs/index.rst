@@ -20,8 +20,12 @@ slack is from global routing before any repair, and E1's area from the tree
 step. E3's and E4's are after the repair at global route; their overflow cleared
 only at the 30th and 17th extra pass. E5's slack is from the routed
 database, extracted by the ECO stage before its repair, and its area from
-global route; E6's is from global route before repair, and E7's after it.
-Their overflow cleared at the 10th, 15th and 13th extra pass. Hold is the count of hold violations at the fast corner. Area is
+global route; E6's is from global route before repair, and E7's and E9's
+after it. Their overflow cleared at the 10th, 15th, 13th and 16th extra pass.
+E8's slack is the routed database's before its ECO round (the round was
+stopped in its detailed route), and its DRC column the router's count after
+its sixth pass. E9 ran with runs/e9_port_taps.patch applied to commit
+4ca14e9. Hold is the count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
 
@@ -45,6 +49,8 @@ E4    Port flops at half density           185e8a0   global route        -510.3 
 E5    Macro taps by arrival, routed        32543f8   detailed route      -135.3     -5,192     2     0         0      8,793      Macro clock taps chosen by arrival
 E6    One site of cell padding             32543f8   global route        -347.0     -89,651    -     0         -      -          One site of cell padding at global route
 E7    Second buffer at macro taps          6c4b8c9   global route        -23.8      -49        1     0         -      8,799      A second buffer at each moved macro tap
+E8    ECO stage on E5's routed database    1eb1d49   ECO route, pass 5   -135.3     -5,192     2     -         430    -          The ECO stage on run E5's routed database
+E9    Port registers to earlier taps       4ca14e9   global route        -58.7      -1,833     2     0         -      8,805      Port registers moved to earlier taps
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.

@@ -107,14 +107,15 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   byte buffer's inputs about 200 ps of setup. Clock slew at the slot
   registers reaches 324.6 ps and port-register skew 149.4 ps, and 426 pins
   break the 0.32 ns slew limit.
-- The ECO stage (flow/eco.tcl) is the last routing stage of `make route`.
-  On run E5's routed database it repaired setup from -135.3 ps to +1.0 ps
-  (routed parasitics, changed nets estimated) with 35 slew and 237 hold
-  buffers, but its detailed route, after a full global route, routed every
-  net again over the kept wires (1,971,438 violations at 60% of its first
-  pass) and was stopped. The round must route only the nets it changed
-  (runs/e5_macro_taps.rst). No mended database exists, and `make signoff`
-  stops there.
+- The ECO stage (flow/eco_extract.tcl, then flow/eco.tcl) is the last
+  routing stage of `make route`. Run E8 (commit 1eb1d49) ran it on run E5's
+  routed database. The router now routes only the 1,233 changed nets, after
+  short runs showed that extracting in the router's session made it misread
+  every wire (1,286,052 violations at 30% of a pass, against 146 without the
+  extraction). Its count went 7,260, 874, 654, 443, 431 and 430 over six
+  passes and stalled on 409 metal-spacing markers on M1 and M2, so it was
+  stopped (runs/e8_eco_stage.rst). The stage's passes are now bounded at 20.
+  No mended database exists, and `make signoff` has not been run through it.
 - Global-route overflow: it still clears only with extra passes (10 in run
   E5, 13 in run E7, 30 in run E3), in the west half of the return strip on
   M2, M4 and M6 and over the abutted bank pair 1 and 2
@@ -127,6 +128,12 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   54, 12, 9, 9, 0) in 2 h 40 min at 14 threads (runs/e5_macro_taps.rst).
   Routed and extracted, before the ECO stage, setup was -135.3 ps over 148
   endpoints and hold -0.9 ps. No sign-off run has judged it.
+- Port-register skew: the ingress registers at the west pins hang on tree
+  leaves 140 um from the root. Run E9 moved late port registers to earlier
+  taps at the tree step. At global route it left one register over 50 ps
+  (`slot_open[14]`, +58.2 ps at SS), against 21 in run E7, and setup fell to
+  -58.7 ps. The tree step's estimate puts these registers 35 to 40 ps earlier
+  than global route does. Not adopted (runs/e9_port_taps.rst).
 - One site of cell padding (run E6) lengthened the global-route wires by 12%
   and doubled the setup loss at global route, so it is not used.
 - Sign-off's routing and ir checks passed on run E5's routed database
