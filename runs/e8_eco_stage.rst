@@ -86,10 +86,26 @@ The count stalled: 409 of the 430 are metal-spacing markers on M1 and M2,
 and the 155 on M1, where no signal is routed, stood unchanged from the first
 pass. The peak was 39.5 GB. The route was stopped in its seventh pass, at
 about 2 h 15 min, so that the machine could serve the next check; no mended
-database exists. The short runs a and b above, with only four nets changed,
-had 146 violations at 30% of their first pass, so most of these markers may
-already be there when the router reads the routed database, rather than
-come from the round's changes. That is not settled here (section 4).
+database exists.
+
+The router's own checker (``drt::check_drc``, in three boxes of the die,
+since the whole die needed more than 30 GB) was then run on run E5's routed
+database as read back, fillers removed and nothing changed. It found 1,052
+markers where the router had reported none when it wrote that database,
+917 of them on a single net:
+
+.. code-block:: text
+
+   302 Lef58EolKeepOut M2     69 Metal Spacing M2     53 Corner Spacing M3
+   284 Lef58EolKeepOut M3     61 Metal Spacing M3     34 Lef58SpacingEndOfLine M3
+    53 Lef58EolKeepOut M5     49 Lef58EolKeepOut M4    6 Metal Spacing M1
+   (and 141 more of smaller kinds)
+
+So the end-of-line keep-outs of the first pass (648, 437 and 539 on M2 to M4)
+were mostly there before the round, and the later passes mended them. The
+155 metal-spacing markers on M1 were not: over the whole die the database
+read back holds 6. They came with the round's changes, its new and moved
+cells or the wires to them; the 254 on M2 are not yet traced either way.
 
 3. What the round changed
 =========================
@@ -104,6 +120,9 @@ come from the round's changes. That is not settled here (section 4).
 4. Open
 =======
 
-* The 409 metal-spacing markers on M1 and M2: whether they are in run E5's
-  routed database as the router reads it again, or come from the round.
+* The 155 metal-spacing markers on M1 came with the round's changes (its
+  new and moved cells, legalised by ``detailed_placement`` around the locked
+  cells, or the wires to them); the 254 on M2 are not traced yet. The next
+  step is the router's report of the stalled markers against the new cells'
+  positions.
 * The round's timing after routing, and sign-off on a mended database.
