@@ -104,8 +104,14 @@ markers where the router had reported none when it wrote that database,
 So the end-of-line keep-outs of the first pass (648, 437 and 539 on M2 to M4)
 were mostly there before the round, and the later passes mended them. The
 155 metal-spacing markers on M1 were not: over the whole die the database
-read back holds 6. They came with the round's changes, its new and moved
-cells or the wires to them; the 254 on M2 are not yet traced either way.
+read back holds 6.
+
+A second scratch run stopped the round after its repair and legalisation,
+with the changed nets' wires destroyed and nothing routed, and ran the same
+checker: 1,012 markers, again 6 on M1. So the legalised cells themselves
+break no M1 spacing. The 155 markers on M1 came with the router's new wires
+to the changed nets, and the router could not mend them; the 254 on M2 are
+not yet traced.
 
 3. What the round changed
 =========================
@@ -120,9 +126,8 @@ cells or the wires to them; the 254 on M2 are not yet traced either way.
 4. Open
 =======
 
-* The 155 metal-spacing markers on M1 came with the round's changes (its
-  new and moved cells, legalised by ``detailed_placement`` around the locked
-  cells, or the wires to them); the 254 on M2 are not traced yet. The next
-  step is the router's report of the stalled markers against the new cells'
-  positions.
+* The 155 metal-spacing markers on M1 came with the router's new wires to
+  the changed nets; the 254 on M2 are not traced yet. The next step is the
+  router's report of the stalled markers (a run bounded at a few passes),
+  read against the new and resized cells and their access points.
 * The round's timing after routing, and sign-off on a mended database.

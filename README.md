@@ -114,7 +114,10 @@ Open (not signed off; every miss stands in signoff/pending with its figure):
   every wire (1,286,052 violations at 30% of a pass, against 146 without the
   extraction). Its count went 7,260, 874, 654, 443, 431 and 430 over six
   passes and stalled on 409 metal-spacing markers on M1 and M2, so it was
-  stopped (runs/e8_eco_stage.rst). The stage's passes are now bounded at 20.
+  stopped (runs/e8_eco_stage.rst). The 155 on M1 came with the router's new
+  wires: the router's checker finds only 6 in E5's database as read back,
+  and 6 after the round's repair and legalisation. The stage's passes are
+  now bounded at 20.
   No mended database exists, and `make signoff` has not been run through it.
 - Global-route overflow: it still clears only with extra passes (10 in run
   E5, 13 in run E7, 30 in run E3), in the west half of the return strip on
