@@ -6,14 +6,18 @@
 # (5_3_fillcell.spef), and writes 5_4_eco.odb, 5_4_eco.sdc and the router's
 # report eco_route_1.rpt, which eco_mend.tcl reads. One round:
 #   1. time both corners on the routed wires' extraction;
-#   2. if setup, hold or slew misses, take the fillers out and keep the
+#   2. on that extraction, give the driver of each net whose loads' slew
+#      exceeds the target a stronger cell of the same function, since
+#      repair_design judges a net's slew on its own estimate of the wire and
+#      passed over the routed nets that sign-off finds over the limit;
+#   3. if setup, hold or slew misses, take the fillers out and keep the
 #      extracted parasitics, with changed nets estimated by placement;
-#   3. repair slew and load with scan_en free, setup in function, then hold
+#   4. repair slew and load with scan_en free, setup in function, then hold
 #      with scan_en free, as after the tree, so that the chains' shift paths
 #      keep their margin;
-#   4. legalise the new and resized cells, with every other cell locked
+#   5. legalise the new and resized cells, with every other cell locked
 #      (threshold-voltage swaps keep their place: eco_lib.tcl);
-#   5. drop the wires of each net whose pins changed or moved, take the
+#   6. drop the wires of each net whose pins changed or moved, take the
 #      tree's non-default rules off, route every net globally, keep the
 #      guides only of the nets without wires, and route those in detail,
 #      bounded in passes.
@@ -72,7 +76,7 @@ if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast 
 }
 
 # =============================================================================
-# 2. to 4. Repair and legalisation
+# 2. to 5. Drive strength, repair and legalisation
 # =============================================================================
 
 set before [eco_net_signatures $block]
@@ -89,6 +93,176 @@ foreach inst [$block getInsts] {
   if {$status eq "FIRM"} { dict set firm [$inst getName] 1 }
 }
 
+
+# -----------------------------------------------------------------------------
+# 2. Drive strength for slew, timed on the routed extraction
+# -----------------------------------------------------------------------------
+# On run F2's routed database, repair_design in this round reported 94 slew
+# violations where the timer on the extraction counted 272 pins, and left an
+# OR4x1 on a 28.65 fF routed return line untouched: it judges each net on
+# its own Steiner estimate of the wire. The threshold-voltage round after
+# the mend then left 19 pins over 0.32 ns at SS (run E13), all on nets whose
+# drivers were already SL. Here each combinational driver of a net with a
+# load over the target gets the weakest stronger cell of its function and
+# threshold voltage that brings the net's loads to the target, or else the
+# one that lowers them most, while this session still reads only the
+# extraction, so each trial is timed on the routed wires. The target keeps
+# 20 ps below the 320 ps limit, since the resized cells' nets are routed
+# again below. A trial is undone if it raises the slew on a net that drives
+# the cell above the target (or above its slew before, where that was
+# higher). Registers, clock cells and macros keep their cells: a register
+# that moves takes its clock net's wires with it. Slew is read with scan_en
+# free, so that the shift mode's nets count too.
+# On run F2's routed database this step gave 73 of 86 such drivers a
+# stronger cell (OR4x1 to OR4x2, BUFx5 and BUFx6f up to BUFx24, INVx5 to
+# INVx13, AO21x1 to AO21x2 among them) and took the pins over the 320 ps
+# limit from 272 to 140, with setup at -92.5 ps against -93.9 ps before. The
+# 13 left were cells at their largest drive (OA211x2 most often); the
+# other pins over the limit lie on nets that the step leaves out, such as
+# registers' outputs, which the threshold-voltage round takes.
+
+set eco_slew_target 300.0
+set slow_scene [sta::find_scenes slow]
+
+proc eco_pin_slew {pin scene} {
+  set slew 0.0
+  foreach v [$pin vertices] {
+    if {$v eq "NULL"} continue
+    foreach rf {rise fall} {
+      set s [$v slew_scenes_string $rf $scene max 0 3]
+      if {![string is double -strict $s]} {
+        error "eco.tcl: unparsed slew '$s' at [get_full_name $pin]"
+      }
+      set slew [expr {max($slew, $s)}]
+    }
+  }
+  return $slew
+}
+
+proc eco_net_slew {net scene} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [eco_pin_slew $pin $scene])}]
+  }
+  return $worst
+}
+
+# Cells of the same function and threshold voltage with a stronger drive,
+# weakest first, leaving out the flow's dont-use cells; the name carries the
+# drive (BUFx12f: BUF, 12).
+proc eco_drive {master} {
+  if {![regexp {^([A-Z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive f flavour]} {
+    return {}
+  }
+  set value [string map {p .} $drive]
+  if {[string index $value 0] eq "."} { set value "0$value" }
+  return [list $base $value $flavour]
+}
+
+proc eco_stronger {master} {
+  set d [eco_drive $master]
+  if {$d eq ""} { return {} }
+  lassign $d base value flavour
+  set found {}
+  set names {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+    lappend names [get_name $lib_cell]
+  }
+  foreach name [lsort -unique $names] {
+    set e [eco_drive $name]
+    if {$e eq "" || [lindex $e 0] ne $base || [lindex $e 1] <= $value} continue
+    set banned 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} { set banned 1 }
+    }
+    if {$banned} continue
+    lappend found [list [lindex $e 1] $name]
+  }
+  set names {}
+  foreach item [lsort -real -index 0 [lsort -index 1 $found]] { lappend names [lindex $item 1] }
+  return $names
+}
+
+proc eco_try_stronger {inst_name scene target} {
+  set cell [get_cells $inst_name]
+  set from [get_property $cell ref_name]
+  set out_nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set in_nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  set before 0.0
+  foreach net $out_nets { set before [expr {max($before, [eco_net_slew $net $scene])}] }
+  set in_limit {}
+  foreach net $in_nets {
+    lappend in_limit [list $net [expr {max($target, [eco_net_slew $net $scene])}]]
+  }
+  set best ""
+  set best_slew $before
+  foreach to [eco_stronger $from] {
+    replace_cell $inst_name $to
+    set after 0.0
+    foreach net $out_nets { set after [expr {max($after, [eco_net_slew $net $scene])}] }
+    set ok 1
+    foreach item $in_limit {
+      lassign $item net limit
+      if {[eco_net_slew $net $scene] > $limit + 0.5} { set ok 0 }
+    }
+    if {$ok && $after < $best_slew - 1.0} {
+      set best $to
+      set best_slew $after
+    }
+    if {$ok && $after <= $target} break
+  }
+  if {$best eq ""} {
+    replace_cell $inst_name $from
+    return {}
+  }
+  replace_cell $inst_name $best
+  return [list $from $best $before $best_slew]
+}
+
+set registers [dict create]
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+unset_case_analysis [get_ports scan_en]
+set slow_drivers {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [eco_pin_slew $pin $slow_scene]
+  if {$slew <= $eco_slew_target} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} continue
+  set driver [lindex $drivers 0]
+  if {[sta::is_clock $driver]} continue
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {[dict exists $registers $name]} continue
+  if {[string match fake* [get_property $cell ref_name]]} continue
+  if {![dict exists $slow_drivers $name] || [dict get $slow_drivers $name] < $slew} {
+    dict set slow_drivers $name $slew
+  }
+}
+set order {}
+dict for {name slew} $slow_drivers { lappend order [list $slew $name] }
+set stronger 0
+set kept_slow 0
+foreach item [lsort -real -decreasing -index 0 $order] {
+  lassign $item slew name
+  set result [eco_try_stronger $name $slow_scene $eco_slew_target]
+  if {$result eq ""} {
+    puts [format "eco.tcl: slew %.1f ps below %s (%s), no stronger cell helps" $slew $name [get_property [get_cells $name] ref_name]]
+    incr kept_slow
+    continue
+  }
+  lassign $result from to before after
+  puts [format "eco.tcl: slew %.1f ps below %s, %s to %s, %.1f ps" $before $name $from $to $after]
+  incr stronger
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco.tcl: [dict size $slow_drivers] drivers of loads over $eco_slew_target ps at SS, $stronger given a stronger cell, $kept_slow left"
+eco_time "after drive strength" $spef
+
+# -----------------------------------------------------------------------------
+# 3. and 4. Repair
+# -----------------------------------------------------------------------------
 # Repair estimates the nets it changes by placement, and keeps the routed
 # parasitics of every other net: the placement estimate is set first and the
 # extraction read over it. With incremental global routing instead, a
@@ -110,7 +284,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# Cells whose footprint the repair left alone stay where they are; new and
+# 5. Cells whose footprint the repair left alone stay where they are; new and
 # resized cells are legalised around them. Port registers stand FIRM at their
 # pins, where the legaliser never moves them, so one that the repair widened
 # is legalised as PLACED and made FIRM again (on run E10's database an
@@ -145,7 +319,7 @@ puts "eco.tcl: [llength $resized_firm] resized port registers legalised"
 check_placement -verbose
 
 # =============================================================================
-# 5. Routing of the changed nets
+# 6. Routing of the changed nets
 # =============================================================================
 
 set after [eco_net_signatures $block]
