@@ -252,8 +252,8 @@ foreach item [lsort -real -decreasing -index 0 $order] {
     incr kept_slow
     continue
   }
-  lassign $result from to before after
-  puts [format "eco.tcl: slew %.1f ps below %s, %s to %s, %.1f ps" $before $name $from $to $after]
+  lassign $result old_master new_master slew_before slew_after
+  puts [format "eco.tcl: slew %.1f ps below %s, %s to %s, %.1f ps" $slew_before $name $old_master $new_master $slew_after]
   incr stronger
 }
 set_case_analysis 0 [get_ports scan_en]
