@@ -195,8 +195,18 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L14
      - Global placement is not repeatable from the same inputs at 8 threads: run F2's step run again from F2's own floorplan held 67,327 instances against 67,411, with 59,501 common instances 12.4 um apart on average. Run F2 reached -61.6 ps at global route where the build of the same scripts for run E7 had -23.8 ps.
      - serious
-     - Open. The flow's timing repair after the route (L13) is sized for the worse draw; whether one thread repeats has not been checked.
-     - run F2; open
+     - Open. The flow's timing repair after the route (L13) is sized for the worse draw. At one thread the step repeats: run again twice from run F2's inputs at one thread, it wrote byte-identical databases, in 10 min 44 s and 10 min 33 s against 6 min 42 s at 8 threads. The flow still places at 8 threads, so each build remains one draw.
+     - runs F2 and F3; open
+   * - L15
+     - The ECO stage's own timing and sign-off's parted on run F3's database: the threshold-voltage round read +2.3 ps of setup and 43.3 ps of port-register skew, and sign-off found -1.0 ps (2 endpoints) and 50.8 ps (3 port registers). On run F2's database setup had agreed (+2.2 ps in both, run E13).
+     - serious
+     - Open. The round's targets (2 ps of setup, 44 ps of skew) were set from one database; the spread that they must cover has not been measured over several.
+     - run F3; open
+   * - L16
+     - The last slew misses sit on routed wires of 56 to 140 um. A stronger driver gains little there (a BUFx10 made a BUFx24 went from 362.8 to 355.0 ps over SS and FF), and the fast corner can be worse than the slow one: run F3 ended with 93 pins over 0.32 ns at FF against 13 at SS.
+     - serious
+     - Open. The ECO stage's drive-strength step now judges SS and FF; buffering of routed nets is not built.
+     - run F3; open
 
 4. Review of the floorplan change
 =================================

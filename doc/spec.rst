@@ -380,55 +380,86 @@ emitter's.
 
 There is one clock, ``clk`` at 1.0 GHz, and the register port is synchronous
 to it, so the block has no clock-domain crossing. Clock gates are
-``mf_clock_gate`` cells (latch-based, test enable from ``scan_en``). They gate
-the byte-buffer beats, head-pointer groups, the row buffer and the counters.
+``mf_clock_gate`` cells (latch-based, test enable from ``scan_en``). The 53
+gates serve the 16 byte-buffer beat slots, the 16 head-pointer groups, 15
+candidate-queue entries, the row buffer and 5 counters.
 
 The tree is built by OpenROAD's tree builder from ``BUFx12`` (LVT) cells, with
-the wire model of M5. It has three parts:
+the wire model of M5. Leaf clusters hold at most 12 registers within 30 um,
+gate clusters at most 4 gates within 40 um, and the levels are balanced so that
+the gated registers are clocked level with the rest. The SRAM clock pins are
+taken off the clock net before the tree is built and hung on the register tree
+afterwards, each macro behind a buffer of its own. The buffer first taps the
+nearest net one level above the leaves. A macro whose clock then arrives more
+than 15 ps after the mean of its fan-in registers (fast corner, placement
+parasitics) is moved to an earlier net of the tree, and each move is measured
+and taken back if it comes out worse. From the third round the buffer stands
+three quarters of the way from the tap to the macro, driven by a second buffer
+at the tap, so that no tree net carries the long wire. The threshold-voltage
+round of the ECO stage then moves the buffers of late port-register branches
+to SLVT.
 
-* The register tree, an H-tree whose leaves drive at most 12 flops within
-  30 um.
-* The clock gates' tree, whose buffers drive at most 4 gates within 40 um.
-  Each of the 53 gates has a tree of its own below it, with as many levels as
-  the register tree, so that the gated flops are clocked level with the rest.
-* The SRAM clock pins, which are taken off the tree before it is built and
-  hung on the register tree, each behind a buffer of its own, so that the
-  macros are clocked level with the registers that drive them. The buffer
-  first taps the nearest net one level above the leaves. A macro whose clock
-  then arrives more than 15 ps after the mean of its fan-in registers (fast
-  corner, placement parasitics) is moved to an earlier net of the tree, and
-  each move is measured and taken back if it comes out worse. From the third
-  round the buffer stands three quarters of the way from the tap to the
-  macro, driven by a second buffer at the tap, so that no tree net carries
-  the long wire. In run E7 the twelve row-table macros ended between -20.4
-  and +14.3 ps of their targets (macro 2 at +62.5 ps on its nearest tap),
-  and the banks between -33.9 and +74.8 ps. Bank 5 found no earlier tap.
+The tree of run E13 was counted from its final netlist. The ``clk`` pin drives
+two branches, which are listed below with the trees of the clock gates.
 
-Every port budget counts from the mean clock arrival at the registers, and
-the port registers must stay within 50 ps of it. The insertion delay by group
-after the tree step of run E1 (placement parasitics, slow corner) is listed
-below. These are the flow's estimates before routing.
+==========================  =======  =============================================  ==============
+Part                        Buffers  Structure                                      Sinks
+==========================  =======  =============================================  ==============
+Register branch             422      delay and root buffer, H-tree levels of 1, 2,  4,413 registers
+                                     4, 8 and 32 buffers, 373 leaves of 2 to 12
+                                     registers (11.8 on average)
+Gate branch                 25       3 upper buffers, 9 delay buffers, 13 leaves    53 clock gates
+Slot and head-group trees   288      a root and 8 leaves under each of 32 gates     2,192 registers
+Queue and counter trees     100      a root and 4 leaves under each of 20 gates     970 registers
+Row-buffer tree             39       4 levels (1, 2, 4 and 32 buffers)              384 registers
+Macro clock buffers         27       20 buffers, 7 of them behind a second buffer   32 macro pins
+==========================  =======  =============================================  ==============
 
-=============================  =====  =========  =========  =========
-Group                          Flops  Mean (ps)  Min (ps)   Max (ps)
-=============================  =====  =========  =========  =========
-All registers                  8,200  328.2      143.7      391.3
-Byte-buffer slots (gated)      1,184  307.8      214.8      318.6
-Head pointers (gated)          1,040  310.9      228.9      316.9
-Candidate queue (gated)        825    322.4      231.8      341.2
-Lane line registers            512    332.1      302.9      341.8
-Emitter sequence FIFO          450    334.3      329.4      341.2
-=============================  =====  =========  =========  =========
+The 901 buffers are ``BUFx12`` (17 of them in SLVT), and 484 dummy loads
+balance the branches. Registers are seven to nine stages from the pin,
+counting the clock gate as a stage (4,413 ungated registers at eight stages,
+bar two at seven), and the macro clock pins five to eight stages.
 
-The 2,534 port registers were within 34 ps of the mean, and within 36.2 ps
-after global route in run E3. The minimum of each gated group is the clock
-pin of its gates, which are
-clocked early by the delay of the gate and its own tree. In run F1, routed and
-extracted, the mean arrival was 389.5 ps at SS and 233.4 ps at FF, and the
-port registers reached 149.4 ps from the mean (``cfg_ack``), because the
-router detoured the tree's upper nets and the gated slot branches spread over
-the whole die. Those figures are sign-off's and are listed as misses in the
-pending list.
+Every port budget counts from the mean clock arrival at the registers, and the
+port registers must stay within 50 ps of it. The insertion delay by group was
+measured on run E13's final database, routed and extracted, in one OpenROAD
+session for each corner with sign-off's parasitics of that run and the
+functional SDC. The arrival of a register is the mean of its early and late
+arrival, as the SDC procedures of sign-off take it. The results are listed
+below, in ps.
+
+==============================  =====  =====================  =====================
+Group                           Flops  SS mean (min, max)     FF mean (min, max)
+==============================  =====  =====================  =====================
+All registers                   7,959  338.1 (285.4, 404.7)   206.8 (167.6, 265.7)
+Port registers                  2,543  (299.0, 378.7)         (174.6, 251.8)
+Byte-buffer slots (gated)       1,168  364.9 (344.2, 373.4)   228.8 (192.5, 239.2)
+Head pointers (gated)           1,024  306.8 (285.4, 345.7)   179.6 (167.6, 198.7)
+Candidate queue                 810    345.7 (331.8, 362.9)   201.8 (191.7, 215.2)
+Counters (gated)                160    323.8 (321.2, 329.4)   187.1 (185.4, 189.7)
+Row buffer                      400    316.0 (308.6, 327.0)   179.1 (172.1, 194.7)
+Lane line registers             512    363.8 (328.1, 404.2)   233.0 (204.3, 265.5)
+Emitter sequence side           515    317.9 (310.7, 351.7)   194.4 (187.6, 219.4)
+==============================  =====  =====================  =====================
+
+The spread over all registers was 119.3 ps at SS and 98.1 ps at FF, and the
+means agree with sign-off's (338.1 and 206.8 ps). The port registers lay from
+39.1 ps before to 40.5 ps after the mean at SS and from 32.2 ps before to 45.0
+ps after it at FF. Sign-off gave +40.5, +42.9 and +45.0 ps at SS, TT and FF,
+all at ``u_ingress.in_tready``, with none of the 2,543 port registers beyond
+50 ps. The latest register at both corners is ``u_tag_filter.lookup_pos[6]``,
+which is not a port register. The byte-buffer slots and lane lines arrive
+later than the mean (by 26.8 and 25.7 ps on average at SS) and the head
+pointers earlier (by 31.3 ps).
+
+The macro clock pins arrived at 266.8 to 330.0 ps at SS for the row-table
+macros and 254.0 to 415.0 ps for the banks (164.4 to 212.0 and 157.2 to 276.0
+ps at FF). The offset of each macro from the mean of its own fan-in registers
+was not measured on run E13. Clock slew at the register clock pins was 44.0 ps
+at TT in sign-off (56.6 ps at SS and 39.3 ps at FF, measured), within the 60 ps
+limit. At the macro clock pins it reaches 194.4 ps at SS (row-table macro 1,
+``rclk``), which sign-off's clock-slew item does not judge and the macro views
+give at the typical corner only.
 
 6.2 Reset
 ---------
@@ -458,8 +489,17 @@ invert. The RTL has no asynchronous reset. ``scan_out`` is tied low and
 
 The core is sized at 52% utilization, counted as synthesised standard-cell
 area plus macro area over core area, with an aspect ratio of 1.6:1 long west to
-east. The twenty macros take 12 x 8.36 x 33.6 + 8 x 16.72 x 84.0 = 14,606 um2.
-The die and core sizes are fixed at RTL freeze from the first synthesis.
+east. The twenty macros take 12 x 8.36 x 33.6 + 8 x 16.72 x 84.0 = 14,606.6
+um2, and the synthesis of run F2 gave 7,251.4 um2 of cells, so the core needs
+(7,251.4 + 14,606.6) / 0.52 = 42,034 um2. Its height, sqrt(42,034 / 1.6) =
+162.1 um, is rounded to pairs of 0.27 um rows, which gives 162.00 um (600 rows)
+and puts VSS on both outer rails. The width is rounded to the 0.054 um site,
+which gives 259.47 um. A margin of 2.16 um (eight rows) on each side makes the
+die 263.79 x 166.32 um. The die and core sizes are fixed at RTL freeze.
+
+Run E13 holds 69,613 standard cells (fillers, taps and row ends aside) with
+8,828 um2 of area, against 60,989 cells after synthesis. Among them are 7,733
+hold buffers and the 1,385 cells of the clock tree.
 
 7.2 Floorplan
 -------------
@@ -472,40 +512,92 @@ The plan follows the data flow west to east, with north at the top.
 * South: the eight banks in one row along the south edge, flush with the core
   edge, in facing pairs (MX and R180) so that each pin edge faces a channel
   with its pair.
-* Return strip: between the two macro rows, 44 um tall, the byte buffer's
-  lines, the return crossbar and lane line registers.
+* Return strip: between the two macro rows, the byte buffer's lines, the
+  return crossbar and lane line registers.
 * East: the parser, FIFOs and the ``seq_*`` and ``lit_*`` pins.
 * North: ``clk``, ``rst_n`` and ``scan_*`` pins over the row table, and the
   ``cfg_*`` pins east of it.
 
 Signals route on M1 to M7, M1 to M4 are blocked over the macros, and M8 and M9
-carry power.
+carry power. Every macro has a keep-out of 2 um in which the placement rows
+are cut. The macro rows of run E13 are listed below. Both start at x = 32.994
+um, where the bank row is centred in the core and snapped to the site.
+
+=================  ==================  ==================  ================================
+Row                x (um)              y (um)              Pairs
+=================  ==================  ==================  ================================
+Window banks       32.994 to 230.754   2.184 to 86.184     (0, 1), (2, 3), (4, 5), (6, 7)
+Row-table macros   32.994 to 205.314   130.488 to 164.088  (2, 8), (3, 9), (4, 10), (5, 11),
+                                                           (0, 6), (1, 7)
+=================  ==================  ==================  ================================
+
+The members of a pair face each other across a channel, and neighbouring pairs
+abut. The sizes of the strip and the channels are compared below with the
+routing tracks that remain once the global router's reserves and the tracks
+under the supply rails and straps are taken off. The table gives the tracks
+per um.
+
+=========  =====  ==========  ========  ============  ===========
+Direction  Layer  Pitch (um)  Reserve   Under supply  Tracks/um
+=========  =====  ==========  ========  ============  ===========
+West-east  M2     0.036       40%       2 of 15       14.4
+West-east  M4     0.048       20%                     16.7
+West-east  M6     0.064       20%       7.7%          11.5
+North      M3     0.036       30%                     19.4
+North      M5     0.048       20%       13.3%         14.4
+North      M7     0.064       20%       13.0%         10.9
+=========  =====  ==========  ========  ============  ===========
+
+The horizontal layers thus give 42.6 tracks per um and the vertical ones 44.7.
+The sizes derived from them are listed below.
+
+==================  =========  ======  =========================================================
+Space               Width      Tracks  Carries
+==================  =========  ======  =========================================================
+Return strip        44.30 um   1,887   the return crossbar (1,024 bank bits) and the byte
+                                       buffer's lines east (1,024 bits: splice 512, writer 256,
+                                       current lines 256, about 900 of them at the west end)
+Bank channel        16.00 um   715     the 534 signal pins of a bank pair (267 each)
+Row-table channel   12.00 um   536     the 420 signal pins of a row-table pair (210 each)
+==================  =========  ======  =========================================================
+
+Where the crossbar and the byte buffer's lines run side by side, about 1,920
+bits meet 1,887 tracks, so the strip takes the whole height between the macro
+rows, with 40.0 um of placement rows inside the keep-outs. A strip of 20.5 um (runs F1 and E1) had
+about 880 tracks, and its global route spilled onto M6 over the bank row,
+where M6 is the only horizontal layer. In run E1 the global route used 29.5%
+of M5, 35.7% of M6 and 12.7% of M7 over the whole die and needed 13 extra
+passes to clear its overflow. At its fifth extra pass, 388 of the 393
+overflowing cells were horizontal, all over the bank row. Flush with the north
+edge, the row table leaves the strip its present height. The bank channels
+keep about 12 um of rows and the row-table channels about 8 um.
 
 Every flop that captures an input pin (through at most two gates) or drives
 an output pin (through at most two inverters or buffers) is placed at the
 free site nearest its pin and fixed before timing-driven placement, 1,373
 flops in all. The byte buffer's 16 slots therefore stand in a band at the
 west pins. The west pins are held to the height of the return strip, derived
-from the core and the two macro masters less the 2 um halo (88.2 to 128.6 um),
-and every pin group is spread at 0.5 um, so that the band (528 um2 at the
-widest scan flop's width) faces the strip and its lines run east along it,
-not across the bank row, where M6 is the only horizontal layer.
+from the core and the two macro masters less the 2 um keep-out (88.16 to
+128.56 um), and every pin group is spread at 0.5 um (0.528 um on the track
+grid), so that the band (528 um2 at the widest scan flop's width) faces the
+strip and its lines run east along it, not across the bank row.
 
-The strip's height is set by its horizontal tracks. It carries the byte
-buffer's lines east (1,024 bits: splice 512, writer 256, current lines 256)
-and the return crossbar (1,024 bank bits). M2, M4 and M6 give about 43
-horizontal tracks per um after the routing reserves, so the 20.5 um strip of
-runs F1 and E1 had about 880 and the global route spilled onto M6 over the
-bank row. Flush with the north edge, the row table leaves the strip 44 um,
-about 1,900 tracks.
+Run E13's database is run F2's routing after the ECO stage. Run F2's global
+route cleared its overflow at the 15th extra pass, and its detailed route
+ended with no violation after nine passes. Sign-off found no routing violation
+in run E13. The wire per layer is listed below (sign-off, run E13).
 
-The bank row is the horizontal bottleneck. In run E1 the global route used
-29.5% of M5, 35.7% of M6 and 12.7% of M7 over the whole die, needed 13 extra
-passes to clear its overflow. At its fifth extra pass, 388 of the 393
-overflowing cells were horizontal, all over the bank row (x from 20 to 160 um,
-y from 20 to 100 um). With the strip at 44 um (run E3), 74 cells overflowed at
-the fifth extra pass, in the packed west band and over the abutted bank pair
-1 and 2, where read data from the lower read pins ran along M6.
+=====  ===========
+Layer  Wire (mm)
+=====  ===========
+M2     105.5
+M3     175.1
+M4     165.0
+M5     104.9
+M6     157.6
+M7     31.7
+Total  739.9
+=====  ===========
 
 7.3 Power
 ---------
@@ -519,79 +611,44 @@ analysis uses, which is 21 mV per rail.
 7.3.1 Current
 ~~~~~~~~~~~~~
 
-The drop analysis takes the workload power with 1.2 mW added per window bank
-and 0.6 mW per row-table macro. Run F1 gave 131.2 mW in all, or 187 mA per
-rail. The share of each group is listed below (run F1, sign-off power).
+The drop analysis takes the workload power at the typical corner with 1.2 mW
+added per window bank and 0.6 mW per row-table macro. Run E13 gave 129.5 mW in
+all, or 185 mA per rail. The share of each group is listed below (run E13,
+sign-off power).
 
 ==================  ==========  =========  ============  ====================
 Group               Power (mW)  Current    Footprint     Current density
 ==================  ==========  =========  ============  ====================
 Row-table macros    73.5        105 mA     12 x 281 um2  31 uA/um2
 Window banks        32.3        46 mA      8 x 1404 um2  4.1 uA/um2
-Standard cells      25.4        36 mA      rest of core  about 1.3 uA/um2
-Total               131.2       187 mA
+Standard cells      23.6        34 mA      27,428 um2    1.2 uA/um2
+Total               129.5       185 mA
 ==================  ==========  =========  ============  ====================
 
-A row-table macro draws 8.8 mA, and one facing pair draws
-17.5 mA from a footprint of 16.7 x 33.6 um.
+A row-table macro draws 8.8 mA, and one facing pair draws 17.5 mA from a
+footprint of 16.7 x 33.6 um.
 
 7.3.2 Feed points
 ~~~~~~~~~~~~~~~~~
 
 The block is fed from the chip's bumps, one per rail on a 50 um lattice
-centred on the die, which gives 24 bumps per rail and 7.8 mA per bump on
-average. The bumps next to the row table carry about twice that (14.8 mA on
-the worst M9 segment of run F1). Each bump is moved onto the centre line of
-the nearest M9 strap of its rail. A bump is about 16 um across, so the drop
-analysis feeds it at four points along that strap, 3.6 um apart (at -5.4,
--1.8, 1.8 and 5.4 um from the lattice point). The bump pitch stays 50 um per
-rail. The points are written into the sign-off configuration by
+centred on the die, which gives 24 bumps per rail in 4 rows and 6 columns and
+7.7 mA per bump on average. Each bump is moved onto the centre line of the
+nearest M9 strap of its rail, so its columns stand 48 or 54 um apart. A bump
+is about 16 um across, so the drop analysis feeds it at four points along that
+strap, 3.6 um apart (at -5.4, -1.8, 1.8 and 5.4 um from the lattice point),
+kept 0.9 um inside the strap ends. The bump pitch stays 50 um per rail. The
+points are written into the sign-off configuration by
 ``scripts/feed_points.tcl`` from the floorplan database, and must be
-regenerated whenever the M9 straps move.
+regenerated whenever the M9 straps move. In run E13 all 96 points of each rail
+lie on M9 straps of that rail. The largest current in one segment of the grid
+was 5.1 mA on either rail (sign-off's IR analysis).
 
-7.3.3 Drop in run F1
-~~~~~~~~~~~~~~~~~~~~
-
-Run F1 (commit 7758619) used the kit's usual straps (M5 0.120 um and M6
-0.288 um at 10.8 um) with M7 0.544 um at 21.6 um and M8 and M9 1.6 um at
-16.2 um, fed at one point per bump. Sign-off read 8.93% (62.5 mV) on VDD and
-12.49% (87.4 mV) on VSS. The worst VSS pin was row-table macro 5 and the
-worst VDD pin a clock buffer in the channel between two row-table pairs.
-
-The drop was split by level in the estimate of section 7.3.6, which makes
-one group of layers ideal at a time. The worst drop that remains is listed
-below.
-
-===================================  ========  ========
-Layers made ideal                    VDD (mV)  VSS (mV)
-===================================  ========  ========
-None (sign-off, run F1)              62.5      87.4
-M8, M9, V7 and V8                    29.4      32.1
-M5 to M7, V5 and V6                  14.7      37.4
-Both groups                          10.1      7.6
-M6 alone                             39.0      56.2
-===================================  ========  ========
-
-Three causes stand out:
-
-* M8 and M9 were too sparse. Straps of 1.6 um at 16.2 um form a sheet of
-  about 4 ohm/sq per rail in each direction, so a bump's current spread
-  across tens of millivolts before it reached M7.
-* M6 carried each row-table pair's current sideways to an M7 strap up to
-  10 um away. A 0.288 um strap has 1.3 ohm/um, and the M6 to M7 level had
-  only 180 connections per rail, the busiest carrying 6.0 mA.
-* VSS lost more than VDD because of where its bumps fell. Every VDD bump
-  sat within 1.9 um of a VDD M8 strap, but the VSS bumps were 0.9 to 5.1 um
-  from the nearest VSS M8 strap, so VSS current ran further along M9. At
-  y = 107.89 um, 14.8 mA of the row table's VSS current ran 11 um up one M9
-  strap (0.25 ohm/um) to the VSS M8 strap over the macros, which alone costs
-  about 40 mV. The busiest VDD M9 segment carried 7.3 mA.
-
-7.3.4 Grid
+7.3.3 Grid
 ~~~~~~~~~~
 
 The 21 mV limit is shared out as follows, with 2 mV held back for the
-difference between the estimate and a rebuilt design.
+difference between the sizing estimate and a rebuilt design.
 
 ==========================================  ==========
 Part of the path                            Budget
@@ -602,8 +659,8 @@ Rails and the M2 to M5 via stacks           4 mV
 Reserve                                     2 mV
 ==========================================  ==========
 
-The straps are listed below. Pitches are per rail, and every strap has its
-partner of the other rail beside it at the stated gap.
+The straps are listed below, as drawn in run E13. Pitches are per rail, and
+every strap has its partner of the other rail beside it at the stated gap.
 
 =====  ==========  ========  =====  ==========================  ==============
 Layer  Width (um)  Gap (um)  Pitch  Placed over                 Sheet per rail
@@ -621,14 +678,15 @@ M9     1.800       1.200     6.0    core                        1.3 ohm/sq
 
 Sheet resistance per rail is the layer's resistance per square times pitch
 over width, with 0.463, 0.380 and 0.401 ohm/sq on M5, M6 and M7 to M9. The
-choices follow from the current:
+``VSS`` straps of M9 stand at x = 3.16 + 6.0k um (44 straps) and the ``VDD``
+straps at x = 6.16 + 6.0k um (43), and M8 follows the same offsets in y (27
+straps per rail). The choices follow from the current:
 
 * M8 and M9 carry no signals, so they are made as dense as the deck allows.
   The width of 1.8 um stays below the 2.0 um maximum and the two-cut rule
   from 1.805 um, and the gap of 1.2 um clears the 1.0 um spacing of wide
   metal. The deck has no density rule on M8 or M9. A 16 um bump then covers
-  two or three M8 crossings of its own rail, which removes the VSS penalty of
-  run F1.
+  two or three M8 crossings of its own rail, whichever strap it lands on.
 * M7 at 10.8 um puts at least one strap of each rail over most row-table
   pairs, and M8 at 6.0 um ties it down every 6 um.
 * M6 keeps the core pitch of 10.8 um over the window banks, because it is the
@@ -642,49 +700,63 @@ choices follow from the current:
   from its lower-left corner, tied to its M6 straps and to the M8 straps
   above by six via arrays per rail. The core M7 straps are cut where they
   cross a row-table macro.
-* M5 at 3.6 um is set by the standard-cell rails in the 8 um channels
-  between row-table macros. The macro keep-out removes the straps near the
-  macros, so at 10.8 or 5.4 um a channel row could be 5.5 um from its only
-  strap.
+* M5 at 3.6 um is set by the standard-cell rails in the 8 um of rows in the
+  channels between row-table macros. The macro keep-out removes the straps
+  near the macros, so at 10.8 or 5.4 um a channel row could be 5.5 um from
+  its only strap.
 
 The via arrays are those of pdngen, with a cut pitch of 0.078 um between M6
 and M7 (4 x 7 cuts, 46 nm apart, above the deck's 45 nm) and 0.114 um between
 M8 and M9 (16 x 16 cuts).
 
-7.3.5 Track cost
+7.3.4 Track cost
 ~~~~~~~~~~~~~~~~
 
 A strap blocks the tracks it covers and those within the wide-metal spacing
 of 0.072 um on either side. The cost of each pair of straps is listed below.
 
-=====  ============  ================  ============  ======================
-Layer  Track pitch   Tracks per pair   Run F1        This grid
-=====  ============  ================  ============  ======================
-M5     0.048 um      10                4.4%          13.3%
-M6     0.064 um      13                7.7%          7.7% (15.4% on tables)
-M7     0.064 um      22                6.5%          13.0%
-=====  ============  ================  ============  ======================
+=====  ============  ================  ======================
+Layer  Track pitch   Tracks per pair   Share of the layer
+=====  ============  ================  ======================
+M5     0.048 um      10                13.3%
+M6     0.064 um      13                7.7% (15.4% on tables)
+M7     0.064 um      22                13.0%
+=====  ============  ================  ======================
 
-Run F1's global route used 22.3% of M5, 32.4% of M6 and 7.9% of M7, so M7
-takes its share easily. M5 loses 9 points, also in the bank channels and the
-return strip, where the routing is already congested, and M6 loses 8 points
-over the row-table row only. Each
-M2 to M5 stack also puts a landing pad on M3 and M4 under its M5 strap.
-Whether the router still closes there has not been run.
+These shares enter the track counts of section 7.2. Each M2 to M5 stack also
+puts a landing pad on M3 and M4 under its M5 strap. The grid was routed over
+without violations in runs F2 and E13.
 
-7.3.6 Estimate
-~~~~~~~~~~~~~~
+7.3.5 Drop
+~~~~~~~~~~
 
-The grid was sized with OpenROAD's analyze_power_grid on run F1's
-global-route database, with the grid ripped up and rebuilt from the
-candidate script, run F1's instance power, the macro power above, the feed
-points of the sign-off configuration and sign-off's layer resistances
-(ohm/sq: M1 1.268, M2 0.832, M3 0.654, M4 0.487, M5 0.463, M6 0.380, M7 to
-M9 0.401; ohm per cut: V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3).
-With run F1's grid and feed points it gave 8.94% and 12.49%, against
-sign-off's 8.93% and 12.49%. The figures below are estimates, not sign-off.
-They rest on run F1's placement and power and on the typical-only macro
-models.
+Sign-off of run E13 measured the static drop with the feed points of section
+7.3.2 and the current of section 7.3.1. The drops are listed below, with the
+sizing estimate of the same grid. Both rest on the typical-only macro models
+and are estimates.
+
+====  ======================  =====================  ===================================================
+Rail  Run E13, sign-off       Sizing estimate        Worst place in run E13
+====  ======================  =====================  ===================================================
+VDD   1.92% (13.4 mV)         1.89%                  (77.0, 162.3) um, top row of the channel of
+                                                     row-table pair (3, 9), beside a row-buffer clock
+                                                     leaf
+VSS   2.30% (16.1 mV)         2.11%                  (130.0, 161.5) um, top row of the channel of
+                                                     row-table pair (5, 11)
+====  ======================  =====================  ===================================================
+
+Both rails stay under 18.9 mV, the 21 mV limit less the 2 mV reserve. The mean
+drop was 2.63 mV on VDD and 2.66 mV on VSS. The split of run E13's drop over
+the parts of the path in section 7.3.3 was not measured.
+
+The grid was sized with OpenROAD's analyze_power_grid on run F1's global-route
+database, with the grid ripped up and rebuilt from the candidate script, run
+F1's instance power, the macro power above, the feed points of the sign-off
+configuration and sign-off's layer resistances (ohm/sq: M1 1.268, M2 0.832, M3
+0.654, M4 0.487, M5 0.463, M6 0.380, M7 to M9 0.401, and ohm per cut: V1 to V3
+17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3). With run F1's grid and feed
+points it gave 8.94% and 12.49%, against sign-off's 8.93% and 12.49%. The
+candidates are listed below.
 
 =========================================================  =======  =======
 Grid                                                       VDD      VSS
@@ -701,8 +773,24 @@ This grid                                                  1.89%    2.11%
 (a) Not analysable, because row-table macros 0, 3, 8 and 11 had no
 connection to M7.
 
-The worst pins of this grid are a row-table clock buffer at the north edge of
-the row table (13.3 mV on VDD) and a cell in the channel east of row-table
-macro 5 (14.7 mV on VSS). Both rails stay under 18.9 mV, the 21 mV limit less
-the 2 mV reserve. Sign-off on a rebuilt design has not been run, and the
-routing cost of the grid was judged at global route only (section 7.2).
+Run F1 had M8 and M9 straps of 1.6 um at 16.2 um, with M7 0.544 um at 21.6 um
+and one feed point per bump. Making one group of layers ideal at a time showed
+where its drop arose, as listed below.
+
+===================================  ========  ========
+Layers made ideal                    VDD (mV)  VSS (mV)
+===================================  ========  ========
+None (sign-off, run F1)              62.5      87.4
+M8, M9, V7 and V8                    29.4      32.1
+M5 to M7, V5 and V6                  14.7      37.4
+Both groups                          10.1      7.6
+M6 alone                             39.0      56.2
+===================================  ========  ========
+
+M8 and M9 at that density formed a sheet of about 4 ohm/sq per rail, M6
+carried each row-table pair's current sideways to an M7 strap up to 10 um
+away over only 180 connections per rail, and the VSS bumps fell up to 5.1 um
+from the nearest VSS M8 strap, so that 14.8 mA of row-table current ran 11 um
+along one M9 strap. The present grid answers these with M8 and M9 at 6.0 um,
+row-table M6 at 5.4 um with M7 pairs of their own, and four feed points per
+bump.

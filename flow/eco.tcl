@@ -112,7 +112,12 @@ foreach inst [$block getInsts] {
 # the cell above the target (or above its slew before, where that was
 # higher). Registers, clock cells and macros keep their cells: a register
 # that moves takes its clock net's wires with it. Slew is read with scan_en
-# free, so that the shift mode's nets count too.
+# free, so that the shift mode's nets count too, and at the slow and the
+# fast corner alike, since sign-off judges both: run F3, whose step judged
+# the slow corner only, ended with 13 pins over the limit at SS, 48 at TT and
+# 93 at FF, the worst (0.379 ns at FF) on the net of a BUFx10 that the step
+# had made a BUFx24. On such wires a stronger cell gains little (that one
+# went from 362.8 to 355.0 ps over both corners), so they need buffering.
 # On run F2's routed database this step gave 73 of 86 such drivers a
 # stronger cell (OR4x1 to OR4x2, BUFx5 and BUFx6f up to BUFx24, INVx5 to
 # INVx13, AO21x1 to AO21x2 among them) and took the pins over the 320 ps
@@ -122,27 +127,29 @@ foreach inst [$block getInsts] {
 # registers' outputs, which the threshold-voltage round takes.
 
 set eco_slew_target 300.0
-set slow_scene [sta::find_scenes slow]
+set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]
 
-proc eco_pin_slew {pin scene} {
+proc eco_pin_slew {pin scenes} {
   set slew 0.0
   foreach v [$pin vertices] {
     if {$v eq "NULL"} continue
-    foreach rf {rise fall} {
-      set s [$v slew_scenes_string $rf $scene max 0 3]
-      if {![string is double -strict $s]} {
-        error "eco.tcl: unparsed slew '$s' at [get_full_name $pin]"
+    foreach scene $scenes {
+      foreach rf {rise fall} {
+        set s [$v slew_scenes_string $rf $scene max 0 3]
+        if {![string is double -strict $s]} {
+          error "eco.tcl: unparsed slew '$s' at [get_full_name $pin]"
+        }
+        set slew [expr {max($slew, $s)}]
       }
-      set slew [expr {max($slew, $s)}]
     }
   }
   return $slew
 }
 
-proc eco_net_slew {net scene} {
+proc eco_net_slew {net scenes} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set worst [expr {max($worst, [eco_pin_slew $pin $scene])}]
+    set worst [expr {max($worst, [eco_pin_slew $pin $scenes])}]
   }
   return $worst
 }
@@ -183,27 +190,27 @@ proc eco_stronger {master} {
   return $names
 }
 
-proc eco_try_stronger {inst_name scene target} {
+proc eco_try_stronger {inst_name scenes target} {
   set cell [get_cells $inst_name]
   set from [get_property $cell ref_name]
   set out_nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   set in_nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   set before 0.0
-  foreach net $out_nets { set before [expr {max($before, [eco_net_slew $net $scene])}] }
+  foreach net $out_nets { set before [expr {max($before, [eco_net_slew $net $scenes])}] }
   set in_limit {}
   foreach net $in_nets {
-    lappend in_limit [list $net [expr {max($target, [eco_net_slew $net $scene])}]]
+    lappend in_limit [list $net [expr {max($target, [eco_net_slew $net $scenes])}]]
   }
   set best ""
   set best_slew $before
   foreach to [eco_stronger $from] {
     replace_cell $inst_name $to
     set after 0.0
-    foreach net $out_nets { set after [expr {max($after, [eco_net_slew $net $scene])}] }
+    foreach net $out_nets { set after [expr {max($after, [eco_net_slew $net $scenes])}] }
     set ok 1
     foreach item $in_limit {
       lassign $item net limit
-      if {[eco_net_slew $net $scene] > $limit + 0.5} { set ok 0 }
+      if {[eco_net_slew $net $scenes] > $limit + 0.5} { set ok 0 }
     }
     if {$ok && $after < $best_slew - 1.0} {
       set best $to
@@ -224,7 +231,7 @@ foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1
 unset_case_analysis [get_ports scan_en]
 set slow_drivers {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  set slew [eco_pin_slew $pin $slow_scene]
+  set slew [eco_pin_slew $pin $slew_scenes]
   if {$slew <= $eco_slew_target} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
@@ -246,7 +253,7 @@ set stronger 0
 set kept_slow 0
 foreach item [lsort -real -decreasing -index 0 $order] {
   lassign $item slew name
-  set result [eco_try_stronger $name $slow_scene $eco_slew_target]
+  set result [eco_try_stronger $name $slew_scenes $eco_slew_target]
   if {$result eq ""} {
     puts [format "eco.tcl: slew %.1f ps below %s (%s), no stronger cell helps" $slew $name [get_property [get_cells $name] ref_name]]
     incr kept_slow
@@ -257,7 +264,7 @@ foreach item [lsort -real -decreasing -index 0 $order] {
   incr stronger
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "eco.tcl: [dict size $slow_drivers] drivers of loads over $eco_slew_target ps at SS, $stronger given a stronger cell, $kept_slow left"
+puts "eco.tcl: [dict size $slow_drivers] drivers of loads over $eco_slew_target ps at SS or FF, $stronger given a stronger cell, $kept_slow left"
 eco_time "after drive strength" $spef
 
 # -----------------------------------------------------------------------------

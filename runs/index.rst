@@ -64,6 +64,7 @@ E11   Clock wire models, layer range       d28ca35   global route        -177.8 
 F2    Clean-checkout build to sign-off     768d6cd   sign-off            -87.5      -3,828     0     0         0      8,828      Full build of commit 768d6cd from a clean checkout
 E12   Threshold-voltage round on F2        e8b0531   sign-off            +2.2       0          0     -         0      8,828      Threshold-voltage round on run F2's mended database
 E13   E12 with registers in the slew step  e8b0531   sign-off            +2.2       0          0     -         0      8,828      Threshold-voltage round on run F2's mended database
+F3    Clean build, ECO drive strength      12cda0c   sign-off            -1.0       -1.9       0     0         0      8,832      Clean build of commit ac6bdfe, ECO stage of 12cda0c
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.
