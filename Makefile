@@ -93,14 +93,21 @@ $(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 
+# Global placement runs at one thread. At 8 threads the step wrote another
+# placement on each run from the same inputs (run F2); two runs at one thread
+# wrote byte-identical databases (run F3's record), at about 11 minutes
+# against 7. The pin placement's own global placement is pinned the same way,
+# although its repeatability was not measured.
+PLACE_CORES ?= 1
+
 $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_4_floorplan_pdn.odb $(STAMPS)/scan.sha
-	$(ORFS) do-3_1_place_gp_skip_io
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-3_1_place_gp_skip_io
 
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(ORFS) do-3_2_place_iop
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(STAMPS)/place.sha $(STAMPS)/supply.sha
-	$(ORFS) do-3_3_place_gp
+	$(ORFS) NUM_CORES=$(PLACE_CORES) do-3_3_place_gp
 
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/supply.sha
 	$(ORFS) do-3_4_place_resized

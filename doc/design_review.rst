@@ -195,7 +195,7 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L14
      - Global placement is not repeatable from the same inputs at 8 threads: run F2's step run again from F2's own floorplan held 67,327 instances against 67,411, with 59,501 common instances 12.4 um apart on average. Run F2 reached -61.6 ps at global route where the build of the same scripts for run E7 had -23.8 ps.
      - serious
-     - Open. The flow's timing repair after the route (L13) is sized for the worse draw. At one thread the step repeats: run again twice from run F2's inputs at one thread, it wrote byte-identical databases, in 10 min 44 s and 10 min 33 s against 6 min 42 s at 8 threads. The flow still places at 8 threads, so each build remains one draw.
+     - Open. The flow's timing repair after the route (L13) is sized for the worse draw. At one thread the step repeats: run again twice from run F2's inputs at one thread, it wrote byte-identical databases, in 10 min 44 s and 10 min 33 s against 6 min 42 s at 8 threads. The flow now runs global placement at one thread, which no full build has used yet.
      - runs F2 and F3; open
    * - L15
      - The ECO stage's own timing and sign-off's parted on run F3's database: the threshold-voltage round read +2.3 ps of setup and 43.3 ps of port-register skew, and sign-off found -1.0 ps (2 endpoints) and 50.8 ps (3 port registers). On run F2's database setup had agreed (+2.2 ps in both, run E13).

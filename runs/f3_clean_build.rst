@@ -123,7 +123,8 @@ netlist latency     match 16 cycles (limit 16), bank 3 cycles in each of
 
 The global placement step was run twice more, at one thread each, from run
 F2's floorplan and I/O placement. Both runs wrote byte-identical databases
-(10 min 44 s and 10 min 33 s, against 6 min 42 s at 8 threads). The flow still
-places at 8 threads, where the step does not repeat.
+(10 min 44 s and 10 min 33 s, against 6 min 42 s at 8 threads). The flow
+runs both global placement steps at one thread after this run (Makefile,
+``PLACE_CORES``); no full build has used that yet.
 
 Picture: runs/f3_routed.png (M1 to M7 and the M8/M9 grid of F3's GDS).

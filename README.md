@@ -73,8 +73,8 @@ Open:
   (run F3). The nets need buffering with new wires.
 - The ECO stage's own timing parted from sign-off's by up to 3.3 ps of setup
   and 7.5 ps of skew on run F3, where it had agreed on run E13.
-- Global placement repeats at one thread but not at the flow's eight, so a
-  build is one draw (doc/design_review.rst, L14).
+- Global placement repeated at one thread and not at eight (doc/design_review.rst,
+  L14). The flow now places at one thread; no full build has used that yet.
 - Release 1.0 is not cut: it waits for a clean-checkout build of the release
   commit.
 
