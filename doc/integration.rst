@@ -29,14 +29,44 @@ and IR drop, power, DRC and LVS passed. The slack and clocks checks failed
 only on pending rows that named misses of earlier runs, which have since been
 removed. The electrical check stayed open with 19 pins over the slew limit at
 SS, and the record check failed because the run was not recorded. The block is
-therefore not signed off, and the figures of the next clean build replace the
-ones given here.
+therefore not signed off. The later run F3 missed setup by 1.0 ps,
+port-register skew by 0.8 ps and slew on 93 pins at FF, so run E13 remains
+the best routed database, and these notes keep its figures until a build is
+signed off.
 
 Figures that these notes call measured were taken from run E13's final
 database in OpenROAD sessions that read the flow's corner libraries, sign-off's
 SS and FF parasitics of that run and the functional SDC, or from the database
 and the views alone. The other figures are sign-off's or come from the run
 records.
+
+1.1 Latency
+-----------
+
+The latency limits are upper bounds that hold while no output stalls. The bank
+latency counts from the bank request register to the read data in a lane's
+data register, and it must be at most 4 cycles and equal in all eight banks.
+The match latency counts from the edge that accepts the beat carrying byte x+16
+of a match at x to the edge that samples its sequence record (specification,
+section 3.3), and it must be at most 16 cycles.
+
+Both were measured by ``make netlist-latency`` in a zero-delay Verilator
+simulation of the final netlist, with cell models written from the kit's
+typical Liberty files, the project's SRAM models and no timing annotation. The
+case ``latency`` sends 1,807 beats in 151 frames with the outputs always ready
+and compares the 395 sequence records and 1,497 literal beats with the
+reference model. A second case, ``workload``, sends 4,608 beats of the
+sustained workload. The results of run E13 are listed below, and run F3's
+final netlist gave the same cycles.
+
+======================  ============================================  ======
+Figure                  Result                                        Limit
+======================  ============================================  ======
+Match latency           16 cycles at worst, over 244 matches          16
+Bank latency            3 cycles in each bank (line register at 2)    4
+Spread between banks    0 cycles (1,772 to 2,260 lane reads a bank)   0
+Output mismatches       0                                             0
+======================  ============================================  ======
 
 2. Outline and pins
 ===================
