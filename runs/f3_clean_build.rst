@@ -99,8 +99,13 @@ buffering. That change has not been built.
 =========================
 
 ``make handoff-views`` on run F3's final database wrote and read back every
-view (abstract, Liberty at SS and FF, GDS, netlists, SPEF, SDC). A ``signoff
-run --release`` on the same build is recorded in the table of runs.
+view (abstract, Liberty at SS and FF, GDS, netlists, SPEF, SDC).
+
+``signoff run --release`` on the same build ended with ``SIGNOFF FAIL``: 24
+checks passed, and slack, clocks and electrical failed with the figures of
+section 2, since the release bars admit no pending row. Record failed too,
+because the checkout's runs/signoff.csv had been set back to run F2's
+figures before that run (setup recorded as -87.5 ps). No release was cut.
 
 4. Own checks
 =============
