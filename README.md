@@ -86,7 +86,7 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks (design, bench, coverage, mutants) beside the flow through global placement, then the placed and floorplan checks and the early sign-off run side by side (13 min 39 s on this machine at the last landing) |
+| `make ci` | The test command: sign-off's function checks (design, bench, coverage, mutants) beside the flow through global placement, then the placed and floorplan checks and the early sign-off run side by side (17 min 12 s on this machine for commit 0bb0b1b, with global placement at one thread) |
 | `make signoff` | Builds every stage that is out of date up to the GDS, runs `signoff run` in both modes (`func`, `shift`) with `--record`, then the project's own checks on the final database (2 h 57 min from a clean checkout in run F2, at 8 threads and 14 for routing) |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, under build/flow |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | The stages after placement (flow/backend.mk); `make route` ends with the ECO stage: extraction, repair and routing of the changed nets, and the threshold-voltage round |
