@@ -200,12 +200,12 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L15
      - The ECO stage's own timing and sign-off's parted on run F3's database: the threshold-voltage round read +2.3 ps of setup and 43.3 ps of port-register skew, and sign-off found -1.0 ps (2 endpoints) and 50.8 ps (3 port registers). On run F2's database setup had agreed (+2.2 ps in both, run E13).
      - serious
-     - Open. The round's targets (2 ps of setup, 44 ps of skew) were set from one database; the spread that they must cover has not been measured over several.
+     - The round's targets now cover run F3's spread: setup 5 ps (was 2 ps) against 3.3 ps of spread, port-register skew 40 ps (was 44 ps) against 7.5 ps (flow/eco_vt.tcl). Open: each spread comes from one database, and no build has used the new targets yet.
      - run F3; open
    * - L16
      - The last slew misses sit on routed wires of 56 to 140 um. A stronger driver gains little there (a BUFx10 made a BUFx24 went from 362.8 to 355.0 ps over SS and FF), and the fast corner can be worse than the slow one: run F3 ended with 93 pins over 0.32 ns at FF against 13 at SS.
      - serious
-     - Open. The ECO stage's drive-strength step now judges SS and FF; buffering of routed nets is not built.
+     - The ECO stage's drive-strength step now judges SS and FF, and a buffering step after it gives each net still over 300 ps a BUFx6f or BUFx12f between the driver and the late loads (flow/eco.tcl, step 3b). On run F3's routed database it buffered 77 nets and left none over 320 ps on the placement estimate of the new nets, with setup at SS from -65.8 to -61.3 ps before repair (scratch session of the step). Open: no build has used the step, and the routed result is sign-off's to judge.
      - run F3; open
 
 4. Review of the floorplan change

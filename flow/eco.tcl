@@ -11,7 +11,8 @@
 #      repair_design judges a net's slew on its own estimate of the wire and
 #      passed over the routed nets that sign-off finds over the limit;
 #   3. if setup, hold or slew misses, take the fillers out and keep the
-#      extracted parasitics, with changed nets estimated by placement;
+#      extracted parasitics, with changed nets estimated by placement, and
+#      buffer each net whose loads are still over the target;
 #   4. repair slew and load with scan_en free, setup in function, then hold
 #      with scan_en free, as after the tree, so that the chains' shift paths
 #      keep their margin;
@@ -280,6 +281,152 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# -----------------------------------------------------------------------------
+# 3b. Buffering of long routed nets
+# -----------------------------------------------------------------------------
+# A net whose loads stay over the target after step 2 gets a buffer that
+# drives the loads over the target, placed between the driver and those
+# loads' centroid. Run F3's sign-off left 13 pins over the 320 ps limit at
+# SS, 48 at TT and 93 at FF, on routed wires of 56 to 140 um whose drivers
+# were already at their strongest useful cell, where a stronger cell gained
+# a few ps (362.8 to 355.0 ps for the BUFx24 at place10310). The buffer is a
+# BUFx6f or a BUFx12f at a half, 0.7 or 0.3 of the way, whichever gives the
+# lowest slew over both nets at SS and FF; the two nets are timed on the
+# placement estimate (the driver's routed wires are dropped and routed again
+# in step 6), so the step's figure is an estimate and sign-off's extraction
+# is the judge. A buffer that does not lower the worst slew by 1 ps is taken
+# out again. Nets with a port, clock nets and nets with more than one driver
+# are left as they are. On run F3's routed database (scratch session of this
+# step on 5_3_fillcell) it buffered 77 nets, took the pins over 320 ps on the
+# estimate from 127 to 0 at SS and from 102 to 0 at FF, and moved setup at SS
+# from -65.8 to -61.3 ps (TNS -3,848.7 to -2,540.3 ps); hold at FF went to
+# -9.8 ps, which the hold repair below takes.
+set eco_buffer_cells {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set eco_buffer_fractions {0.5 0.7 0.3}
+
+proc eco_iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc eco_estimate_nets {names} {
+  foreach name $names { est::estimate_parasitic_net [get_nets $name] }
+}
+
+proc eco_nets_slew {names scenes} {
+  set worst 0.0
+  foreach name $names {
+    set worst [expr {max($worst, [eco_net_slew [get_nets $name] $scenes])}]
+  }
+  return $worst
+}
+
+unset_case_analysis [get_ports scan_en]
+set long_nets [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [eco_pin_slew $pin $slew_scenes]
+  if {$slew <= $eco_slew_target} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set name [get_full_name $net]
+  if {![dict exists $long_nets $name] || [dict get $long_nets $name] < $slew} {
+    dict set long_nets $name $slew
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set order {}
+dict for {name slew} $long_nets { lappend order [list $slew $name] }
+set buffered 0
+set kept_long 0
+set buffer_index 0
+foreach item [lsort -real -decreasing -index 0 $order] {
+  lassign $item slew name
+  set dbnet [$block findNet $name]
+  if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL" || [llength [$dbnet getBTerms]] > 0} {
+    puts [format "eco.tcl: slew %.1f ps on net %s, not a signal net between cells, left" $slew $name]
+    incr kept_long
+    continue
+  }
+  set drivers {}
+  set far {}
+  set fx 0.0
+  set fy 0.0
+  foreach iterm [$dbnet getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm; continue }
+    if {![$iterm isInputSignal]} continue
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[eco_pin_slew [get_pins $pin_name] $slew_scenes] <= $eco_slew_target} continue
+    lappend far $pin_name
+    lassign [eco_iterm_xy $iterm] x y
+    set fx [expr {$fx + $x}]
+    set fy [expr {$fy + $y}]
+  }
+  if {[llength $drivers] != 1 || [llength $far] == 0} {
+    puts [format "eco.tcl: slew %.1f ps on net %s, %d drivers, left" $slew $name [llength $drivers]]
+    incr kept_long
+    continue
+  }
+  set driver [lindex $drivers 0]
+  if {[sta::is_clock [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]} {
+    puts [format "eco.tcl: slew %.1f ps on clock net %s, left" $slew $name]
+    incr kept_long
+    continue
+  }
+  set fx [expr {$fx / [llength $far]}]
+  set fy [expr {$fy / [llength $far]}]
+  lassign [eco_iterm_xy $driver] dx dy
+  set distance [expr {(abs($fx - $dx) + abs($fy - $dy)) / double($dbu)}]
+  set x [expr {($dx + ($fx - $dx) * 0.5) / double($dbu)}]
+  set y [expr {($dy + ($fy - $dy) * 0.5) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell [lindex $eco_buffer_cells 0] -net $name \
+                -load_pins $far -location [list $x $y] \
+                -buffer_name eco_slew_buf_$buffer_index -net_name eco_slew_net_$buffer_index]
+  incr buffer_index
+  set buffer_name [get_full_name $buffer]
+  set inst [$block findInst $buffer_name]
+  set new_net [get_full_name [get_nets -of_objects \
+                 [get_pins -of_objects [get_cells $buffer_name] -filter "direction == output"]]]
+  set best ""
+  set best_slew $slew
+  foreach cell $eco_buffer_cells {
+    replace_cell $buffer_name $cell
+    foreach f $eco_buffer_fractions {
+      $inst setLocation [expr {round($dx + ($fx - $dx) * $f)}] [expr {round($dy + ($fy - $dy) * $f)}]
+      eco_estimate_nets [list $name $new_net]
+      set trial [eco_nets_slew [list $name $new_net] $slew_scenes]
+      if {$trial < $best_slew - 1.0} {
+        set best [list $cell $f]
+        set best_slew $trial
+      }
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers [get_cells $buffer_name]
+    eco_estimate_nets [list $name]
+    puts [format "eco.tcl: slew %.1f ps on net %s, %d loads %.1f um from the driver, no buffer helps" \
+            $slew $name [llength $far] $distance]
+    incr kept_long
+    continue
+  }
+  lassign $best cell f
+  replace_cell $buffer_name $cell
+  $inst setLocation [expr {round($dx + ($fx - $dx) * $f)}] [expr {round($dy + ($fy - $dy) * $f)}]
+  eco_estimate_nets [list $name $new_net]
+  incr buffered
+  puts [format "eco.tcl: slew %.1f ps on net %s, %d loads %.1f um from the driver, %s %s at %.1f of the way, %.1f ps estimated" \
+          $slew $name [llength $far] $distance $cell $buffer_name $f $best_slew]
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco.tcl: [dict size $long_nets] nets with loads over $eco_slew_target ps at SS or FF, $buffered buffered, $kept_long left"
+puts [format "eco after buffering: setup slow WNS %.1f ps TNS %.1f ps, hold fast WNS %.1f ps (changed nets on the placement estimate)" \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+        [sta::worst_slack -corner fast -min]]
 
 # Slew and load first, with scan_en free so that its buffer tree counts too.
 unset_case_analysis [get_ports scan_en]

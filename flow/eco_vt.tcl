@@ -22,8 +22,8 @@
 #      adds to the port registers' excess;
 #   3. setup at the slow corner: cells on failing paths go to SL one at a
 #      time, each kept only if its endpoint gains;
-#   4. slew at the slow corner: drivers of pins over their limit go to SL,
-#      registers among them.
+#   4. slew at the slow, typical and fast corners: drivers of pins over
+#      their limit go to SL, registers among them.
 # A clock cell's swap is undone if it takes the worst hold slack at the fast
 # corner below the hold margin (or lower, where it was already below) or adds
 # a failing hold endpoint, with scan_en free so that the shift paths count.
@@ -73,14 +73,19 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Targets, inside sign-off's limits by the spread seen between this flow's
-# timing and sign-off's on run E10's database: hold read 5.2 ps here and
-# 0.09 ps there, so the hold margin is 5 ps; setup read -55.6 ps in both,
-# and the setup target keeps 2 ps.
+# Targets, inside sign-off's limits by the spread seen between this round's
+# timing and sign-off's. Hold: run E10's database read 5.2 ps here and
+# 0.09 ps there, so the hold margin is 5 ps. Setup: the two agreed on run
+# E10 (-55.6 ps in both), but on run F3 the round read +2.3 ps and sign-off
+# -1.0 ps, a spread of 3.3 ps, so the setup target is 5 ps (it was 2 ps).
+# Port-register skew: on run F3 the round left the worst port register
+# 43.3 ps from the mean at SS and sign-off read 50.8 ps, a spread of 7.5 ps,
+# so the target is 40 ps (it was 44 ps), 2.5 ps inside the 50 ps limit
+# after that spread. Both spreads come from one run each.
 set vt_hold_margin 5.0
-set vt_setup_target 2.0
+set vt_setup_target 5.0
 set vt_clock_slew_target 54.0
-set vt_port_target 44.0
+set vt_port_target 40.0
 
 # The clock arrival of each register at each corner, and their mean, as the
 # port budgets count them (the procedures of /opt/signoff/sdc.tcl, which the constraints source).
@@ -533,24 +538,33 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # next register's SI); clock gates and macros keep their cells.
 
 puts "eco_vt: step 4 slew"
-# The pins over their slew limit at the slow corner, from the timer's
-# report: a list {slew pin_name}, sorted from the worst. A line of the
-# report that is not understood stops the round.
+# The pins over their slew limit at the slow, typical and fast corners, from
+# the timer's report, one corner at a time: a list {slew pin_name} with each
+# pin's worst slew, sorted from the worst. Sign-off judges all three, and run
+# F3 ended with 13 pins over the limit at SS, 48 at TT and 93 at FF, where
+# this step had read the slow corner only. A line of the report that is not
+# understood stops the round.
 proc vt_slew_pins {} {
-  set text [with_output_to_variable report {
-    report_check_types -max_slew -violators -scenes slow
-  }]
-  set found {}
-  foreach line [split $report "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^max slew} $line]
-        || [regexp {^Pin\s+Limit\s+Slew\s+Slack} $line]} continue
-    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
-      lappend found [list $slew $pin]
-      continue
+  set worst [dict create]
+  foreach scene {slow typ fast} {
+    set report [with_output_to_variable text {
+      report_check_types -max_slew -violators -scenes $scene
+    }]
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || [regexp {^-+$} $line] || [regexp {^max slew} $line]
+          || [regexp {^Pin\s+Limit\s+Slew\s+Slack} $line]} continue
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+        if {![dict exists $worst $pin] || [dict get $worst $pin] < $slew} {
+          dict set worst $pin $slew
+        }
+        continue
+      }
+      error "eco_vt.tcl: unparsed slew report line '$line'"
     }
-    error "eco_vt.tcl: unparsed slew report line '$line'"
   }
+  set found {}
+  dict for {pin slew} $worst { lappend found [list $slew $pin] }
   return [lsort -real -decreasing -index 0 $found]
 }
 
