@@ -547,9 +547,15 @@ puts "eco_vt: step 4 slew"
 proc vt_slew_pins {} {
   set worst [dict create]
   foreach scene {slow typ fast} {
-    set report [with_output_to_variable text {
-      report_check_types -max_slew -violators -scenes $scene
-    }]
+    # Redirected here rather than with with_output_to_variable, which runs
+    # its body in its own scope under catch: there the scene variable is
+    # unknown, and the error was swallowed as an empty report.
+    sta::redirect_string_begin
+    set failed [catch {report_check_types -max_slew -violators -scenes $scene} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+      error "eco_vt.tcl: slew report at $scene failed: $message"
+    }
     foreach line [split $text "\n"] {
       set line [string trim $line]
       if {$line eq "" || [regexp {^-+$} $line] || [regexp {^max slew} $line]
