@@ -200,13 +200,23 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L15
      - The ECO stage's own timing and sign-off's parted on run F3's database: the threshold-voltage round read +2.3 ps of setup and 43.3 ps of port-register skew, and sign-off found -1.0 ps (2 endpoints) and 50.8 ps (3 port registers). On run F2's database setup had agreed (+2.2 ps in both, run E13).
      - serious
-     - The round's targets now cover run F3's spread: setup 5 ps (was 2 ps) against 3.3 ps of spread, port-register skew 40 ps (was 44 ps) against 7.5 ps (flow/eco_vt.tcl). Open: each spread comes from one database, and no build has used the new targets yet.
-     - run F3; open
+     - The round's targets now cover run F3's spread: setup 5 ps (was 2 ps) against 3.3 ps of spread, port-register skew 40 ps (was 44 ps) against 7.5 ps (flow/eco_vt.tcl). In run G1 setup read +5.1 ps in the round and at sign-off, and the worst port register 39.0 ps in the round and 43.7 ps at sign-off (4.7 ps of spread). The spreads come from three databases (E13, F3, G1).
+     - runs F3 and G1
    * - L16
      - The last slew misses sit on routed wires of 56 to 140 um. A stronger driver gains little there (a BUFx10 made a BUFx24 went from 362.8 to 355.0 ps over SS and FF), and the fast corner can be worse than the slow one: run F3 ended with 93 pins over 0.32 ns at FF against 13 at SS.
      - serious
-     - The ECO stage's drive-strength step now judges SS and FF, and a buffering step after it gives each net still over 300 ps a BUFx6f or BUFx12f between the driver and the late loads (flow/eco.tcl, step 3b). On run F3's routed database it buffered 77 nets and left none over 320 ps on the placement estimate of the new nets, with setup at SS from -65.8 to -61.3 ps before repair (scratch session of the step). Open: no build has used the step, and the routed result is sign-off's to judge.
-     - run F3; open
+     - The ECO stage's drive-strength step now judges SS and FF, and a buffering step after it gives each net still over 300 ps a BUFx6f or BUFx12f between the driver and the late loads (flow/eco.tcl, step 3b). In run G1 it buffered 58 of 59 nets; after the stage's route 25 pins were over the limit (run F3: 122), and sign-off found 24 at SS, 20 at TT and 26 at FF, worst 0.344 ns, all on one net (``net12687``, 56 loads) that the stage had read at or under its target. Open: nothing checks slew after the stage's second route (L18).
+     - runs F3 and G1; open
+   * - L17
+     - The tree step can build a leaf whose sinks lie far apart: in run G1 ``clkbuf_leaf_31_u_row_table.buffer_clk`` (BUFx12) drives 12 registers spread over 87 um, and its far sinks reach 85.8 ps of clock slew at TT against 60 ps (11 pins). Run F3's tree, from another placement, had no clock pin over 60 ps. The extraction of that net did not change in the ECO stage, so the leaf came so from the tree step.
+     - serious
+     - Open. The threshold-voltage round's SL swap gained 2 ps. A leaf needs a bound on its sinks' spread at the tree step, or a split into two buffers in the ECO stage with the port registers' offsets judged again.
+     - run G1; open
+   * - L18
+     - The ECO stage's second route can leave a marker, and the nets that it routes again as neighbours can come out longer: in run G1 it left one M3 spacing marker between ``_046122_`` and the bank-3 macro's obstruction (19 before it), and the net ``net12687`` went over the slew limit after it. Neither the router's marker nor slew is checked again before sign-off.
+     - serious
+     - Open. A third pass on the nets at the last markers, and a slew check with buffering after the second route, are not built.
+     - run G1; open
 
 4. Review of the floorplan change
 =================================

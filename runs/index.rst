@@ -32,7 +32,10 @@ cleared at the 29th extra pass. F2's, E12's and E13's figures are
 sign-off's (full runs); F2's overflow cleared at the 15th extra pass, and
 its area is sign-off's cell area. E12 and E13 ran the threshold-voltage
 round on F2's mended database, E13 with the round of commit e8b0531 and
-E12 with an earlier draft of its slew step. Hold is the
+E12 with an earlier draft of its slew step. F3's and G1's figures are
+sign-off's; G1's overflow cleared at the 12th extra pass, and its DRC column
+is the DRC check's count (the router's check found one marker, run
+record). Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -65,6 +68,7 @@ F2    Clean-checkout build to sign-off     768d6cd   sign-off            -87.5  
 E12   Threshold-voltage round on F2        e8b0531   sign-off            +2.2       0          0     -         0      8,828      Threshold-voltage round on run F2's mended database
 E13   E12 with registers in the slew step  e8b0531   sign-off            +2.2       0          0     -         0      8,828      Threshold-voltage round on run F2's mended database
 F3    Clean build, ECO drive strength      12cda0c   sign-off            -1.0       -1.9       0     0         0      8,832      Clean build of commit ac6bdfe, ECO stage of 12cda0c
+G1    Clean build, ECO buffering           fd14cb2   sign-off            +5.1       0          0     0         0      8,712      Clean-checkout build of commit fd14cb2
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.
