@@ -112,7 +112,13 @@ had nothing left under it (setup and hold met). Record was not judged, since
 run G1's final database (abstract, Liberty at SS and FF, GDS, netlists,
 SPEF, SDC) in 2 min 46 s.
 
-``signoff run --release`` on the same build: see section 6.
+``signoff run --release`` on the same build (11 min 22 s) ended with
+``SIGNOFF FAIL``: 24 checks passed, record among them (the checkout's
+runs/signoff.csv held run G1's figures); routing, clocks and electrical
+failed with the figures of section 2, since the release bars admit no
+pending row, and slack failed because the checkout's pending list still
+held a slack row with nothing under it (the row is removed after this run).
+No release was cut.
 
 4. Own checks
 =============
@@ -141,5 +147,24 @@ netlist latency     match 16 cycles over 244 matches (limit 16), bank 3
   read it, so a check after the second route is needed.
 * Global placement at one thread took 8 min 42 s for the main step, the same
   as at 8 threads on run F3; the build from a clean checkout took 2 h 43 min.
+
+6. Tree trials for the wide leaf
+=================================
+
+The tree step was run again on run G1's placement (3_5_place_dp) in two
+scratch folders, with only the sink clustering changed, and the spread of
+every leaf's sinks (half perimeter of their bounding box) was measured on
+the tree database:
+
+==========================================  ==========================================
+Clustering                                  Widest leaf of the row-table buffer clock
+==========================================  ==========================================
+size 12, diameter 30 um (the flow, G1)      98.2 um, 12 sinks (clkbuf_leaf_31)
+size 12, diameter 20 um                     73.0 um, 12 sinks (clkbuf_leaf_31)
+size 8, diameter 30 um                      73.0 um, 8 sinks (clkbuf_leaf_47)
+==========================================  ==========================================
+
+Neither setting holds that leaf to its diameter, so the clustering settings
+were left as they are; the wide leaf needs a split after the tree step.
 
 Picture: runs/g1_routed.png (M1 to M7 and the M8/M9 grid of G1's GDS).
