@@ -210,7 +210,7 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L17
      - The tree step can build a leaf whose sinks lie far apart: in run G1 ``clkbuf_leaf_31_u_row_table.buffer_clk`` (BUFx12) drives 12 registers spread over 87 um, and its far sinks reach 85.8 ps of clock slew at TT against 60 ps (11 pins). Run F3's tree, from another placement, had no clock pin over 60 ps. The extraction of that net did not change in the ECO stage, so the leaf came so from the tree step.
      - serious
-     - Open. The threshold-voltage round's SL swap gained 2 ps. Tree steps run again on G1's placement with a clustering diameter of 20 um or a cluster size of 8 still left a leaf of that clock 73 um wide (run G1 record, section 6), so the clustering settings do not bound it. A split of wide leaves after the tree step, with the port registers' offsets judged again, is not built.
+     - Open. The threshold-voltage round's SL swap gained 2 ps. Tree steps run again on G1's placement with a clustering diameter of 20 um or a cluster size of 8 still left a leaf of that clock 73 um wide (run G1 record, section 6), so the clustering settings do not bound it. A split tried on G1's tree database (a second BUFx12 from the same parent net for the three sinks beyond the widest gap) lowered the estimated sink slew at SS from 50.0 to 44.2 ps, with the moved sinks' arrival inside the leaf's range (run G1 record, section 6); it is not in the flow.
      - run G1; open
    * - L18
      - The ECO stage's second route can leave a marker, and the nets that it routes again as neighbours can come out longer: in run G1 it left one M3 spacing marker between ``_046122_`` and the bank-3 macro's obstruction (19 before it), and the net ``net12687`` went over the slew limit after it. Neither the router's marker nor slew is checked again before sign-off.

@@ -167,4 +167,14 @@ size 8, diameter 30 um                      73.0 um, 8 sinks (clkbuf_leaf_47)
 Neither setting holds that leaf to its diameter, so the clustering settings
 were left as they are; the wide leaf needs a split after the tree step.
 
+A split was tried in a scratch session on run G1's tree database
+(4_cts.odb), timed at SS on the placement estimate: a second BUFx12 driven
+from the leaf buffer's own input net, at the centroid of the three sinks
+beyond the widest gap (28.9 um), took those three sinks. The leaf's worst
+sink slew went from 50.0 to 44.2 ps and the new leaf's was 14.6 ps, with the
+moved sinks' arrival (430.0 ps) inside the leaf's range (419.6 to 430.8 ps).
+The routed figure was 85.8 ps at TT on the east sinks, which the estimate
+puts at 50 ps, so a split must leave each part's spread small rather than
+aim at the estimate. The split is not in the flow.
+
 Picture: runs/g1_routed.png (M1 to M7 and the M8/M9 grid of G1's GDS).
