@@ -215,7 +215,7 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L18
      - The ECO stage's second route can leave a marker, and the nets that it routes again as neighbours can come out longer: in run G1 it left one M3 spacing marker between ``_046122_`` and the bank-3 macro's obstruction (19 before it), and the net ``net12687`` went over the slew limit after it. Neither the router's marker nor slew is checked again before sign-off.
      - serious
-     - Open. A third pass on the nets at the last markers, and a slew check with buffering after the second route, are not built.
+     - Open. Two probes on G1's databases (run G1 record, section 7): more rounds of the second route moved only ``_046122_`` (a marker on a macro's edge has no cell row beside it to widen into) and the marker came back each round; a slew guard in the threshold-voltage round did not help, since ``net12687`` was over the limit before the round. A keep-out for wires along the macro's edge, and a slew check with buffering after the second route, are not built.
      - run G1; open
 
 4. Review of the floorplan change

@@ -177,4 +177,31 @@ The routed figure was 85.8 ps at TT on the east sinks, which the estimate
 puts at 50 ps, so a split must leave each part's spread small rather than
 aim at the estimate. The split is not in the flow.
 
+7. Probes of the two other misses
+=================================
+
+Two changes were tried in scratch sessions on run G1's databases and were
+not adopted, since neither removed its miss.
+
+* **Router marker.** The second route (eco_mend.tcl) was repeated on G1's
+  5_4_eco database with up to three rounds, each round routing again the
+  nets at the markers left by the one before, with the neighbourhood
+  widened by the round's number. Round 1 reproduced G1's result (19 markers
+  to 1); rounds 2 and 3 routed ``_046122_`` again and the same Metal Spacing
+  marker came back each time. The net runs from its driver (``_095654_``,
+  AO21x1, west of the bank-3 macro at y 84.8 um) to two loads 2.6 um above
+  the macro's top edge (y 86.184 um), and its M3 wire passes within the
+  spacing of the macro's obstruction at that edge. The neighbourhood is
+  taken from the cell rows around a marker, and a marker on a macro's edge
+  has no row beside it, so each round moved that one net alone. The stage
+  was stopped in round 3 (the probe took 39 min).
+* **Slew after the round.** The threshold-voltage round was repeated on
+  G1's mended database with a guard that undoes a swap raising the slew
+  at the loads of the cell's input nets over 310 ps. The round had made 7
+  of the 55 loads of ``net12687`` SL, and the guard did not stop them: each
+  swap adds less than 0.5 ps, and the net was already over the limit before
+  the round (25 pins over at its start, 26 at its end, against 25 and 26
+  without the guard). The round ended at +5.4 ps of setup. The net needs a
+  buffer after the second route, which no stage adds.
+
 Picture: runs/g1_routed.png (M1 to M7 and the M8/M9 grid of G1's GDS).
