@@ -23,7 +23,8 @@ record for each.
   with no step run by hand (2 h 43 min). Setup, hold and port-register skew
   met. Sign-off failed on one router marker (M3 spacing to a macro), clock
   slew at TT on one leaf of the tree, and slew on the loads of one net.
-  runs/signoff.csv holds its figures.
+  runs/signoff.csv holds its figures. The integration notes and the
+  specification's clock and physical sections quote run E13's database.
 - Run E13 holds the other routed database that met timing. It took run
   F2's mended database (clean build of commit 768d6cd) through the ECO
   stage's threshold-voltage round of commit e8b0531 and a full `signoff
@@ -68,8 +69,8 @@ built and read back from the final databases of runs E13, F3 and G1.
 
 Open (signoff/pending):
 - Slew: in run G1, 24 pins at SS, 20 at TT and 26 at FF, all loads of one
-  net that the ECO stage read under its target and that went over after
-  the stage's second route. Four attempts missed the limit: repair in the
+  net that the ECO stage read under its target and that was over the limit
+  after the stage's second route. Four attempts missed the limit: repair in the
   ECO round (run F2), threshold-voltage swaps of the drivers (run E13),
   stronger drivers timed on the routed extraction (run F3), and buffers on
   the nets over the target (run G1, which took the pins over after the
