@@ -445,6 +445,138 @@ dict for {macro_name state} $macro_state {
           [expr {$fraction > 0.0 ? " through a second buffer" : ""}]]
 }
 
+# =============================================================================
+# Wide register leaves
+# =============================================================================
+# The clustering's diameter bounds most leaves, but the tree step still left
+# a leaf of 12 row-table buffer registers spread over 98 um (half perimeter)
+# in run G1, and its routed wire gave 11 of them 85.8 ps of clock slew at TT
+# against 60 ps. A tighter diameter (20 um) or a cluster size of 8 still left
+# a 73 um leaf on the same clock. Here each leaf that clocks only registers
+# and whose sinks spread over leaf_split_trigger um (half perimeter; no other
+# leaf of run G1 went over 55 um) is cut at the widest gap along its longer
+# side, again until every part is within leaf_split_spread um, the
+# clustering's diameter in CTS_ARGS; the
+# part nearest the leaf buffer keeps it, and each other part gets a copy of
+# that buffer, driven from the same net, at the part's centroid. The copy
+# sits one buffer below the same net, as the leaf buffer does, so its sinks'
+# arrival stays near the leaf's (a prototype of this cut on run G1's tree
+# database: sink slew 50.0 to 44.2 ps at SS on the placement estimate, the
+# moved sinks at 430.0 ps within the leaf's 419.6 to 430.8 ps).
+
+set leaf_split_trigger 60.0
+set leaf_split_spread 30.0
+
+proc leaf_spread {points} {
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Cuts a list of {x y iterm} at the widest gap along the longer side until
+# every part spreads at most limit (database units, half perimeter).
+proc leaf_parts {points limit} {
+  lassign [leaf_spread $points] dx dy
+  if {$dx + $dy <= $limit || [llength $points] < 2} {
+    return [list $points]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set gap -1
+  set cut 1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set g [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$g > $gap} {
+      set gap $g
+      set cut $i
+    }
+  }
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                 [leaf_parts [lrange $sorted $cut end] $limit]]
+}
+
+proc leaf_centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach p $points {
+    set x [expr {$x + [lindex $p 0]}]
+    set y [expr {$y + [lindex $p 1]}]
+  }
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
+
+set split_trigger [expr {round($leaf_split_trigger * $dbu)}]
+set split_limit [expr {round($leaf_split_spread * $dbu)}]
+set split_leaves 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input $iterm }
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$input eq "" || $output eq "" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
+  set leaf [$output getNet]
+  set points {}
+  set registers_only 1
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![dict exists $flop_pins [sta_pin_name $iterm]]} {
+      set registers_only 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  if {!$registers_only || [llength $points] < 2} continue
+  lassign [leaf_spread $points] dx dy
+  if {$dx + $dy <= $split_trigger} continue
+
+  set parts [leaf_parts $points $split_limit]
+  lassign [$inst getLocation] bx by
+  set keep 0
+  set keep_distance -1
+  for {set i 0} {$i < [llength $parts]} {incr i} {
+    lassign [leaf_centroid [lindex $parts $i]] cx cy
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$keep_distance < 0 || $distance < $keep_distance} {
+      set keep $i
+      set keep_distance $distance
+    }
+  }
+  set widths {}
+  for {set i 0} {$i < [llength $parts]} {incr i} {
+    set part [lindex $parts $i]
+    lassign [leaf_spread $part] px py
+    lappend widths [format "%d sinks %.1f um" [llength $part] [expr {double($px + $py) / $dbu}]]
+    if {$i == $keep} continue
+    set name [$inst getName]_split_$i
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block [$leaf getName]_split_$i]
+    $net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach p $part {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [leaf_centroid $part] cx cy
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    incr split_buffers
+  }
+  incr split_leaves
+  puts [format "Wide leaf: %s, %d sinks over %.1f um, cut into %s; the leaf buffer keeps part %d" \
+          [$inst getName] [llength $points] [expr {double($dx + $dy) / $dbu}] [join $widths ", "] $keep]
+}
+puts "Wide leaves: $split_leaves leaves over $leaf_split_trigger um cut to $leaf_split_spread um, $split_buffers leaf buffers added"
+global_connect
+estimate_parasitics -placement
+
 report_clock_skew
 
 # =============================================================================

@@ -130,31 +130,6 @@ foreach inst [$block getInsts] {
 set eco_slew_target 300.0
 set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]
 
-proc eco_pin_slew {pin scenes} {
-  set slew 0.0
-  foreach v [$pin vertices] {
-    if {$v eq "NULL"} continue
-    foreach scene $scenes {
-      foreach rf {rise fall} {
-        set s [$v slew_scenes_string $rf $scene max 0 3]
-        if {![string is double -strict $s]} {
-          error "eco.tcl: unparsed slew '$s' at [get_full_name $pin]"
-        }
-        set slew [expr {max($slew, $s)}]
-      }
-    }
-  }
-  return $slew
-}
-
-proc eco_net_slew {net scenes} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set worst [expr {max($worst, [eco_pin_slew $pin $scenes])}]
-  }
-  return $worst
-}
-
 # Cells of the same function and threshold voltage with a stronger drive,
 # weakest first, leaving out the flow's dont-use cells; the name carries the
 # drive (BUFx12f: BUF, 12).
@@ -301,129 +276,11 @@ foreach corner $::env(CORNERS) {
 # step on 5_3_fillcell) it buffered 77 nets, took the pins over 320 ps on the
 # estimate from 127 to 0 at SS and from 102 to 0 at FF, and moved setup at SS
 # from -65.8 to -61.3 ps (TNS -3,848.7 to -2,540.3 ps); hold at FF went to
-# -9.8 ps, which the hold repair below takes.
-set eco_buffer_cells {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set eco_buffer_fractions {0.5 0.7 0.3}
-
-proc eco_iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-proc eco_estimate_nets {names} {
-  foreach name $names { est::estimate_parasitic_net [get_nets $name] }
-}
-
-proc eco_nets_slew {names scenes} {
-  set worst 0.0
-  foreach name $names {
-    set worst [expr {max($worst, [eco_net_slew [get_nets $name] $scenes])}]
-  }
-  return $worst
-}
-
-unset_case_analysis [get_ports scan_en]
-set long_nets [dict create]
-foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  set slew [eco_pin_slew $pin $slew_scenes]
-  if {$slew <= $eco_slew_target} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  set name [get_full_name $net]
-  if {![dict exists $long_nets $name] || [dict get $long_nets $name] < $slew} {
-    dict set long_nets $name $slew
-  }
-}
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set order {}
-dict for {name slew} $long_nets { lappend order [list $slew $name] }
-set buffered 0
-set kept_long 0
-set buffer_index 0
-foreach item [lsort -real -decreasing -index 0 $order] {
-  lassign $item slew name
-  set dbnet [$block findNet $name]
-  if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL" || [llength [$dbnet getBTerms]] > 0} {
-    puts [format "eco.tcl: slew %.1f ps on net %s, not a signal net between cells, left" $slew $name]
-    incr kept_long
-    continue
-  }
-  set drivers {}
-  set far {}
-  set fx 0.0
-  set fy 0.0
-  foreach iterm [$dbnet getITerms] {
-    if {[$iterm isOutputSignal]} { lappend drivers $iterm; continue }
-    if {![$iterm isInputSignal]} continue
-    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {[eco_pin_slew [get_pins $pin_name] $slew_scenes] <= $eco_slew_target} continue
-    lappend far $pin_name
-    lassign [eco_iterm_xy $iterm] x y
-    set fx [expr {$fx + $x}]
-    set fy [expr {$fy + $y}]
-  }
-  if {[llength $drivers] != 1 || [llength $far] == 0} {
-    puts [format "eco.tcl: slew %.1f ps on net %s, %d drivers, left" $slew $name [llength $drivers]]
-    incr kept_long
-    continue
-  }
-  set driver [lindex $drivers 0]
-  if {[sta::is_clock [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]} {
-    puts [format "eco.tcl: slew %.1f ps on clock net %s, left" $slew $name]
-    incr kept_long
-    continue
-  }
-  set fx [expr {$fx / [llength $far]}]
-  set fy [expr {$fy / [llength $far]}]
-  lassign [eco_iterm_xy $driver] dx dy
-  set distance [expr {(abs($fx - $dx) + abs($fy - $dy)) / double($dbu)}]
-  set x [expr {($dx + ($fx - $dx) * 0.5) / double($dbu)}]
-  set y [expr {($dy + ($fy - $dy) * 0.5) / double($dbu)}]
-  set buffer [insert_buffer -buffer_cell [lindex $eco_buffer_cells 0] -net $name \
-                -load_pins $far -location [list $x $y] \
-                -buffer_name eco_slew_buf_$buffer_index -net_name eco_slew_net_$buffer_index]
-  incr buffer_index
-  set buffer_name [get_full_name $buffer]
-  set inst [$block findInst $buffer_name]
-  set new_net [get_full_name [get_nets -of_objects \
-                 [get_pins -of_objects [get_cells $buffer_name] -filter "direction == output"]]]
-  set best ""
-  set best_slew $slew
-  foreach cell $eco_buffer_cells {
-    replace_cell $buffer_name $cell
-    foreach f $eco_buffer_fractions {
-      $inst setLocation [expr {round($dx + ($fx - $dx) * $f)}] [expr {round($dy + ($fy - $dy) * $f)}]
-      eco_estimate_nets [list $name $new_net]
-      set trial [eco_nets_slew [list $name $new_net] $slew_scenes]
-      if {$trial < $best_slew - 1.0} {
-        set best [list $cell $f]
-        set best_slew $trial
-      }
-    }
-  }
-  if {$best eq ""} {
-    remove_buffers [get_cells $buffer_name]
-    eco_estimate_nets [list $name]
-    puts [format "eco.tcl: slew %.1f ps on net %s, %d loads %.1f um from the driver, no buffer helps" \
-            $slew $name [llength $far] $distance]
-    incr kept_long
-    continue
-  }
-  lassign $best cell f
-  replace_cell $buffer_name $cell
-  $inst setLocation [expr {round($dx + ($fx - $dx) * $f)}] [expr {round($dy + ($fy - $dy) * $f)}]
-  eco_estimate_nets [list $name $new_net]
-  incr buffered
-  puts [format "eco.tcl: slew %.1f ps on net %s, %d loads %.1f um from the driver, %s %s at %.1f of the way, %.1f ps estimated" \
-          $slew $name [llength $far] $distance $cell $buffer_name $f $best_slew]
-}
-set_case_analysis 0 [get_ports scan_en]
-puts "eco.tcl: [dict size $long_nets] nets with loads over $eco_slew_target ps at SS or FF, $buffered buffered, $kept_long left"
+# -9.8 ps, which the hold repair below takes. The step is
+# eco_buffer_long_nets in eco_lib.tcl, which eco_mend.tcl runs again after
+# its route.
+set buffering [eco_buffer_long_nets $block $slew_scenes $eco_slew_target eco_slew]
+puts "eco.tcl: [lindex $buffering 0] nets with loads over $eco_slew_target ps at SS or FF, [lindex $buffering 1] buffered, [lindex $buffering 2] left"
 puts [format "eco after buffering: setup slow WNS %.1f ps TNS %.1f ps, hold fast WNS %.1f ps (changed nets on the placement estimate)" \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
         [sta::worst_slack -corner fast -min]]

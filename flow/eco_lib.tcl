@@ -250,6 +250,234 @@ proc eco_route_retry {block report end_iter retries gap_um} {
   }
 }
 
+# =============================================================================
+# Slew on the loaded parasitics
+# =============================================================================
+
+# Worst slew at a pin over the given scenes, rise and fall, in ps.
+proc eco_pin_slew {pin scenes} {
+  set slew 0.0
+  foreach v [$pin vertices] {
+    if {$v eq "NULL"} continue
+    foreach scene $scenes {
+      foreach rf {rise fall} {
+        set s [$v slew_scenes_string $rf $scene max 0 3]
+        if {![string is double -strict $s]} {
+          error "eco: unparsed slew '$s' at [get_full_name $pin]"
+        }
+        set slew [expr {max($slew, $s)}]
+      }
+    }
+  }
+  return $slew
+}
+
+proc eco_net_slew {net scenes} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [eco_pin_slew $pin $scenes])}]
+  }
+  return $worst
+}
+
+
+# =============================================================================
+# Buffering of long routed nets
+# =============================================================================
+# Each net with a load over target (ps, at the given scenes, scan_en free)
+# gets a buffer that drives the loads over the target, placed between the
+# driver and those loads' centroid: a BUFx6f or a BUFx12f at a half, 0.7 or
+# 0.3 of the way, whichever gives the lowest slew over both nets; both nets
+# are timed on the placement estimate, so the caller drops the driver's
+# routed wires and routes both again. A buffer that does not lower the worst
+# slew by 1 ps is taken out again. Nets with a port, clock nets and nets
+# with more than one driver are left as they are. New cells and nets are
+# named prefix_buf_N and prefix_net_N. With roomy set to 1, the buffer may
+# also stand at 0.2, 0.4, 0.6 or 0.8 of the way, and of the spots that bring
+# the loads under the target the one where cells cover least of the 6 um
+# square around it is taken: in the second route's slew round on run G1's
+# database, a BUFx12f legalised at the midpoint, among the input slot
+# registers at the west pins where cells covered 77% of that square, left a
+# short beside it that 64 passes did not clear. Returns {nets buffered left}.
+proc eco_iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc eco_estimate_nets {names} {
+  foreach name $names { est::estimate_parasitic_net [get_nets $name] }
+}
+
+proc eco_nets_slew {names scenes} {
+  set worst 0.0
+  foreach name $names {
+    set worst [expr {max($worst, [eco_net_slew [get_nets $name] $scenes])}]
+  }
+  return $worst
+}
+
+# Cell area by 1 um bin (by each cell's centre) of the placed standard
+# cells, in um2.
+proc eco_area_bins {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / (2 * $dbu)}],[expr {([$box yMin] + [$box yMax]) / (2 * $dbu)}]
+    set area [expr {double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
+    if {[dict exists $bins $key]} {
+      set area [expr {$area + [dict get $bins $key]}]
+    }
+    dict set bins $key $area
+  }
+  return $bins
+}
+
+# Share of the 6 um square around (x, y) (database units) covered by cells.
+proc eco_cover {bins dbu x y} {
+  set cx [expr {$x / $dbu}]
+  set cy [expr {$y / $dbu}]
+  set area 0.0
+  for {set i [expr {$cx - 3}]} {$i < $cx + 3} {incr i} {
+    for {set j [expr {$cy - 3}]} {$j < $cy + 3} {incr j} {
+      if {[dict exists $bins $i,$j]} {
+        set area [expr {$area + [dict get $bins $i,$j]}]
+      }
+    }
+  }
+  return [expr {$area / 36.0}]
+}
+
+proc eco_buffer_long_nets {block scenes target prefix {roomy 0}} {
+  set cells {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  set fractions {0.5 0.7 0.3}
+  if {$roomy} {
+    set fractions {0.5 0.7 0.3 0.6 0.4 0.8 0.2}
+    set bins [eco_area_bins $block]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set long_nets [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [eco_pin_slew $pin $scenes]
+    if {$slew <= $target} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    if {![dict exists $long_nets $name] || [dict get $long_nets $name] < $slew} {
+      dict set long_nets $name $slew
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set order {}
+  dict for {name slew} $long_nets { lappend order [list $slew $name] }
+  set buffered 0
+  set kept_long 0
+  set buffer_index 0
+  foreach item [lsort -real -decreasing -index 0 $order] {
+    lassign $item slew name
+    set dbnet [$block findNet $name]
+    if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL" || [llength [$dbnet getBTerms]] > 0} {
+      puts [format "eco: slew %.1f ps on net %s, not a signal net between cells, left" $slew $name]
+      incr kept_long
+      continue
+    }
+    set drivers {}
+    set far {}
+    set fx 0.0
+    set fy 0.0
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm; continue }
+      if {![$iterm isInputSignal]} continue
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[eco_pin_slew [get_pins $pin_name] $scenes] <= $target} continue
+      lappend far $pin_name
+      lassign [eco_iterm_xy $iterm] x y
+      set fx [expr {$fx + $x}]
+      set fy [expr {$fy + $y}]
+    }
+    if {[llength $drivers] != 1 || [llength $far] == 0} {
+      puts [format "eco: slew %.1f ps on net %s, %d drivers, left" $slew $name [llength $drivers]]
+      incr kept_long
+      continue
+    }
+    set driver [lindex $drivers 0]
+    if {[sta::is_clock [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]} {
+      puts [format "eco: slew %.1f ps on clock net %s, left" $slew $name]
+      incr kept_long
+      continue
+    }
+    set fx [expr {$fx / [llength $far]}]
+    set fy [expr {$fy / [llength $far]}]
+    lassign [eco_iterm_xy $driver] dx dy
+    set distance [expr {(abs($fx - $dx) + abs($fy - $dy)) / double($dbu)}]
+    set x [expr {($dx + ($fx - $dx) * 0.5) / double($dbu)}]
+    set y [expr {($dy + ($fy - $dy) * 0.5) / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net $name \
+                  -load_pins $far -location [list $x $y] \
+                  -buffer_name ${prefix}_buf_$buffer_index -net_name ${prefix}_net_$buffer_index]
+    incr buffer_index
+    set buffer_name [get_full_name $buffer]
+    set inst [$block findInst $buffer_name]
+    set new_net [get_full_name [get_nets -of_objects \
+                   [get_pins -of_objects [get_cells $buffer_name] -filter "direction == output"]]]
+    set best ""
+    set best_slew $slew
+    set best_over 1
+    set best_cover 1.0
+    foreach cell $cells {
+      replace_cell $buffer_name $cell
+      foreach f $fractions {
+        set bx [expr {round($dx + ($fx - $dx) * $f)}]
+        set by [expr {round($dy + ($fy - $dy) * $f)}]
+        $inst setLocation $bx $by
+        eco_estimate_nets [list $name $new_net]
+        set trial [eco_nets_slew [list $name $new_net] $scenes]
+        if {$trial >= $slew - 1.0} continue
+        # A spot that brings the loads under the target comes first; then,
+        # with roomy set, the one with the least cell cover; then the
+        # lowest slew.
+        set cover 0.0
+        if {$roomy} {
+          set cover [eco_cover $bins $dbu $bx $by]
+        }
+        set over [expr {$trial > $target}]
+        if {$best eq "" || $over < $best_over
+            || ($over == $best_over && $cover < $best_cover - 0.01)
+            || ($over == $best_over && abs($cover - $best_cover) <= 0.01 && $trial < $best_slew - 1.0)} {
+          set best [list $cell $f]
+          set best_slew $trial
+          set best_over $over
+          set best_cover $cover
+        }
+      }
+    }
+    if {$best eq ""} {
+      remove_buffers [get_cells $buffer_name]
+      eco_estimate_nets [list $name]
+      puts [format "eco: slew %.1f ps on net %s, %d loads %.1f um from the driver, no buffer helps" \
+              $slew $name [llength $far] $distance]
+      incr kept_long
+      continue
+    }
+    lassign $best cell f
+    replace_cell $buffer_name $cell
+    $inst setLocation [expr {round($dx + ($fx - $dx) * $f)}] [expr {round($dy + ($fy - $dy) * $f)}]
+    eco_estimate_nets [list $name $new_net]
+    incr buffered
+    puts [format "eco: slew %.1f ps on net %s, %d loads %.1f um from the driver, %s %s at %.1f of the way, %.1f ps estimated%s" \
+            $slew $name [llength $far] $distance $cell $buffer_name $f $best_slew \
+            [expr {$roomy ? [format ", cells cover %.0f%% of its 6 um square" [expr {100.0 * $best_cover}]] : ""}]]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return [list [dict size $long_nets] $buffered $kept_long]
+}
+
 # Setup at the slow corner and hold at the fast one, on a SPEF read for
 # each corner.
 proc eco_time {label spef} {

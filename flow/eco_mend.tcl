@@ -8,7 +8,11 @@
 # beside each marker, are dropped and routed again from new guides, so that
 # a kept wire that blocks a changed net can move. Then it fills, connects
 # the supplies, writes 5_route.odb and 5_route.sdc, which the final step
-# reads, and extracts and times the result.
+# reads, and extracts and times the result. If a load is still over the
+# slew target on that extraction, the nets over it are buffered as in
+# eco.tcl, the new buffers legalised with every other cell held, the changed
+# nets routed (eco_route_3.rpt) and mended as above (eco_route_4.rpt), and,
+# if no router marker is left, the database written and extracted again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -19,12 +23,23 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set first $::env(REPORTS_DIR)/eco_route_1.rpt
 set second $::env(REPORTS_DIR)/eco_route_2.rpt
-file delete -force $second
+set third $::env(REPORTS_DIR)/eco_route_3.rpt
+set fourth $::env(REPORTS_DIR)/eco_route_4.rpt
+file delete -force $second $third $fourth
 
 # Passes of the second route, and the neighbourhood of each marker: cells
 # in the marker's rows within 1.0 um, and in the rows above and below within
 # 0.5 um. Clock nets are routed again only where a marker names them.
-set mend_route_passes 8
+# In run G1 the second route stopped at its ninth pass (8, counted from 0)
+# with one M3 spacing marker, a via of net _046122_ on the first M2 track
+# above a macro's obstruction, which had stood through its "stubborn tiles"
+# passes 6 and 8; a fresh route of the same nets, up to three times, gave
+# the marker back each time (probe after run G1), since every fresh route
+# starts again at the router's first, narrow passes. The passes go on
+# instead up to the main route's bound (ROUTE_PASSES), so the router reaches
+# its later passes, which rip up wider regions; it stops as soon as no
+# marker is left, and a pass on a handful of markers takes seconds.
+set mend_route_passes $::env(MEND_ROUTE_PASSES)
 set mend_same_row_gap 1.0
 set mend_other_row_gap 0.5
 
@@ -57,7 +72,13 @@ foreach m [eco_read_markers $first] {
 }
 puts "eco_mend.tcl: [expr {[llength $markers] + $ndr_only}] markers after the first route, $ndr_only of them spacing between nets that had a non-default rule and the supplies"
 
-if {[llength $markers] > 0} {
+# Drops the wires of the signal nets named at each marker and of the nets
+# on the cells around it, and routes them again; returns the markers left.
+proc mend_markers {block markers report passes same_gap other_gap} {
+  if {[llength $markers] == 0} {
+    close [open $report w]
+    return {}
+  }
   puts "eco_mend.tcl: [eco_marker_summary $markers]"
   set dbu [$block getDbUnitsPerMicron]
   set names [dict create]
@@ -86,15 +107,15 @@ if {[llength $markers] > 0} {
   lassign [eco_row_grid $block] row_y0 row_height
   set index [eco_row_index $block]
   set near [eco_nets_near $block $index $row_y0 $row_height $boxes \
-              [expr {round($mend_same_row_gap * $dbu)}] \
-              [expr {round($mend_other_row_gap * $dbu)}] 0]
+              [expr {round($same_gap * $dbu)}] [expr {round($other_gap * $dbu)}] 0]
   set names [dict merge $names $near]
   set destroyed [eco_destroy_wires $block [dict keys $names]]
   puts "eco_mend.tcl: $at_markers signal nets named at the markers ($unknown other sources), [dict size $names] nets with their neighbours, $destroyed wires removed"
-  set markers [eco_route_retry $block $second $mend_route_passes 2 1.0]
-} else {
-  close [open $second w]
+  return [eco_route_retry $block $report $passes 2 1.0]
 }
+
+set markers [mend_markers $block $markers $second $mend_route_passes \
+               $mend_same_row_gap $mend_other_row_gap]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -111,3 +132,94 @@ write_spef $spef_after
 eco_time after $spef_after
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
+
+# =============================================================================
+# Slew after the second route
+# =============================================================================
+# eco.tcl buffers the nets over the target on the first route's extraction,
+# but the nets that it routes again can come out longer. In run G1 the loads
+# of net12687 (a BUFx6f with 56 loads), under the target when eco.tcl read
+# them, were over the 320 ps limit after this session's route (25 pins at the
+# start of the threshold-voltage round, 0.344 ns at FF at sign-off), and no
+# later step buffers a net. So the nets over the target on this session's
+# extraction are buffered here, at SS and FF with scan_en free, as eco.tcl
+# does, and routed again. Each buffer takes, of the spots that bring its
+# loads under the target, the one with the least cell cover (eco_lib.tcl). If
+# the route and its mend leave a marker, the database and extraction
+# written above stand, and the round's changes are not written.
+
+set mend_slew_target 300.0
+set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]
+unset_case_analysis [get_ports scan_en]
+set over 0
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  if {[eco_pin_slew $pin $slew_scenes] > $mend_slew_target} { incr over }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after the second route"
+
+if {$over > 0} {
+  remove_fillers
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_after
+  }
+  set before [eco_net_signatures $block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lappend held [$inst getName]
+  }
+  set buffering [eco_buffer_long_nets $block $slew_scenes $mend_slew_target eco_mend 1]
+  puts "eco_mend.tcl: [lindex $buffering 0] nets with loads over $mend_slew_target ps at SS or FF, [lindex $buffering 1] buffered, [lindex $buffering 2] left"
+
+  # New buffers are legalised around every other cell, which stays put.
+  set locked {}
+  foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set after [eco_net_signatures $block]
+  set changed_nets {}
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    lappend changed_nets $name
+  }
+  set destroyed [eco_destroy_wires $block $changed_nets]
+  puts "eco_mend.tcl: [llength $changed_nets] changed nets to route again ($destroyed wires removed)"
+  set markers [eco_route_retry $block $third $mend_route_passes 2 1.0]
+  set markers [mend_markers $block $markers $fourth $mend_route_passes \
+                 $mend_same_row_gap $mend_other_row_gap]
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  puts "eco_mend.tcl: [llength $markers] router markers left after the slew round"
+
+  if {[llength $markers] > 0} {
+    puts "eco_mend.tcl: the slew round left [llength $markers] router markers, so its changes are not written; the database from the second route stands"
+  } else {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef_after
+    eco_time "after the slew round" $spef_after
+    unset_case_analysis [get_ports scan_en]
+    set over 0
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+      if {[eco_pin_slew $pin $slew_scenes] > $mend_slew_target} { incr over }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after the slew round"
+    report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
+  }
+}
