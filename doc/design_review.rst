@@ -205,18 +205,18 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L16
      - The last slew misses sit on routed wires of 56 to 140 um. A stronger driver gains little there (a BUFx10 made a BUFx24 went from 362.8 to 355.0 ps over SS and FF), and the fast corner can be worse than the slow one: run F3 ended with 93 pins over 0.32 ns at FF against 13 at SS.
      - serious
-     - The ECO stage's drive-strength step now judges SS and FF, and a buffering step after it gives each net still over 300 ps a BUFx6f or BUFx12f between the driver and the late loads (flow/eco.tcl, step 3b). In run G1 it buffered 58 of 59 nets; after the stage's route 25 pins were over the limit (run F3: 122), and sign-off found 24 at SS, 20 at TT and 26 at FF, worst 0.344 ns, all on one net (``net12687``, 56 loads) that the stage had read at or under its target. Open: nothing checks slew after the stage's second route (L18).
-     - runs F3 and G1; open
+     - The ECO stage's drive-strength step now judges SS and FF, and a buffering step after it gives each net still over 300 ps a BUFx6f or BUFx12f between the driver and the late loads (flow/eco.tcl, step 3b). In run G1 it buffered 58 of 59 nets; after the stage's route 25 pins were over the limit (run F3: 122), and sign-off found 24 at SS, 20 at TT and 26 at FF, worst 0.344 ns, all on one net (``net12687``, 56 loads) that the stage had read at or under its target. The rest is taken by a slew round after the stage's second route (L18): in run H1 no pin was over the limit at sign-off.
+     - runs F3, G1 and H1
    * - L17
      - The tree step can build a leaf whose sinks lie far apart: in run G1 ``clkbuf_leaf_31_u_row_table.buffer_clk`` (BUFx12) drives 12 registers spread over 87 um, and its far sinks reach 85.8 ps of clock slew at TT against 60 ps (11 pins). Run F3's tree, from another placement, had no clock pin over 60 ps. The extraction of that net did not change in the ECO stage, so the leaf came so from the tree step.
      - serious
-     - Open. The threshold-voltage round's SL swap gained 2 ps. Tree steps run again on G1's placement with a clustering diameter of 20 um or a cluster size of 8 still left a leaf of that clock 73 um wide (run G1 record, section 6), so the clustering settings do not bound it. A split tried on G1's tree database (a second BUFx12 from the same parent net for the three sinks beyond the widest gap) lowered the estimated sink slew at SS from 50.0 to 44.2 ps, with the moved sinks' arrival inside the leaf's range (run G1 record, section 6); it is not in the flow.
-     - run G1; open
+     - The threshold-voltage round's SL swap gained 2 ps. Tree steps run again on G1's placement with a clustering diameter of 20 um or a cluster size of 8 still left a leaf of that clock 73 um wide (run G1 record, section 6), so the clustering settings do not bound it. The tree step now cuts each register leaf spread over 60 um at its widest gaps into parts of at most 30 um, each part away from the leaf buffer driven by a copy of that buffer from the same net (flow/cts.tcl). In run H1 it cut two leaves of the row-table buffer clock (71.3 and 65.2 um), and no clock pin was over 60 ps at TT at sign-off (CLOCK_SLEW).
+     - runs G1 and H1
    * - L18
      - The ECO stage's second route can leave a marker, and the nets that it routes again as neighbours can come out longer: in run G1 it left one M3 spacing marker between ``_046122_`` and the bank-3 macro's obstruction (19 before it), and the net ``net12687`` went over the slew limit after it. Neither the router's marker nor slew is checked again before sign-off.
      - serious
-     - Open. Two probes on G1's databases (run G1 record, section 7): more rounds of the second route moved only ``_046122_`` (a marker on a macro's edge has no cell row beside it to widen into) and the marker came back each round; a slew guard in the threshold-voltage round did not help, since ``net12687`` was over the limit before the round. A keep-out for wires along the macro's edge, and a slew check with buffering after the second route, are not built.
-     - run G1; open
+     - Two probes on G1's databases (run G1 record, section 7): more rounds of the second route moved only ``_046122_`` and the marker came back each round, since every fresh route starts again at the router's first passes; a slew guard in the threshold-voltage round did not help, since ``net12687`` was over the limit before the round. The marker sat on a VIA23 on the first M2 track above the macro, whose M3 landing lay 0.013 um from the macro's M3 obstruction. The second route now runs up to 64 passes (on G1's database the marker cleared at pass 11), and a slew round after it buffers each net with a load over 300 ps at SS or FF, routes and mends again, and writes the result only if no marker is left (flow/eco_mend.tcl). In run H1 the second route ended with no marker, the round buffered 2 nets and routed them clean, and sign-off found no marker and no slew pin over the limit.
+     - runs G1 and H1
 
 4. Review of the floorplan change
 =================================

@@ -28,11 +28,14 @@ section 8 were written. Sign-off of run E13 ended with SIGNOFF FAIL. Setup
 and IR drop, power, DRC and LVS passed. The slack and clocks checks failed
 only on pending rows that named misses of earlier runs, which have since been
 removed. The electrical check stayed open with 19 pins over the slew limit at
-SS, and the record check failed because the run was not recorded. The block is
-therefore not signed off. The later run F3 missed setup by 1.0 ps,
-port-register skew by 0.8 ps and slew on 93 pins at FF, so run E13 remains
-the best routed database, and these notes keep its figures until a build is
-signed off.
+SS, and the record check failed because the run was not recorded. The block
+was later signed off on run H1, a clean-checkout build of commit 8f9e729
+(setup +3.8 ps at SS, hold +6.2 ps at FF, clock slew 57.8 ps at TT, no slew
+pin over the limit, IR drop 2.18%, 129.0 mW), and release 1.0 was cut from
+it. The figures of these notes were not measured again on run H1's
+database, so they remain run E13's and differ from the release in detail
+(run H1's tree has two leaves cut by the split after the tree step, and its
+placement differs).
 
 Figures that these notes call measured were taken from run E13's final
 database in OpenROAD sessions that read the flow's corner libraries, sign-off's

@@ -69,6 +69,7 @@ E12   Threshold-voltage round on F2        e8b0531   sign-off            +2.2   
 E13   E12 with registers in the slew step  e8b0531   sign-off            +2.2       0          0     -         0      8,828      Threshold-voltage round on run F2's mended database
 F3    Clean build, ECO drive strength      12cda0c   sign-off            -1.0       -1.9       0     0         0      8,832      Clean build of commit ac6bdfe, ECO stage of 12cda0c
 G1    Clean build, ECO buffering           fd14cb2   sign-off            +5.1       0          0     0         0      8,712      Clean-checkout build of commit fd14cb2
+H1    Clean build, leaf split, slew round  8f9e729   sign-off, release   +3.8       0          0     0         0      8,680      Clean-checkout build of commit 8f9e729
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.

@@ -7,47 +7,38 @@ eight SRAM banks, and sends Zstandard sequences and literals on two 64-bit
 AXI4-Stream ports, at one position per cycle. It is hardened flat in ASAP7 at
 1.0 GHz with 12 row-table and 8 window macros.
 
-<img src="runs/g1_routed.png" width="320" alt="Routed layout of run G1, M1 to M7 and the M8/M9 grid">
+<img src="runs/h1_routed.png" width="320" alt="Routed layout of run H1, M1 to M7 and the M8/M9 grid">
 
 ## Targets and results
 
-The block is not signed off. No `make signoff` has reached SIGNOFF PASS,
-and every miss stands in signoff/pending with its figure. The `signoff`
-command is the sign-off tool, and its verdict is the only sign-off.
+The block is signed off in release 1.0 (tag `v1.0`). Run H1, a clean
+checkout of commit 8f9e729 built by one `make signoff` with no step run by
+hand (2 h 42 min), gave SIGNOFF PASS in both modes (`func`, `shift`) once
+the pending list was cleared in commit 3bba541, which changes no stage
+input: `make signoff` at that commit in the same checkout rebuilt nothing
+and passed (runs/h1_clean_build.rst). `signoff run --release` on the same
+build also passed. The `signoff` command is the sign-off tool, and its
+verdict is the only sign-off. runs/signoff.csv holds run H1's figures, and
+runs/index.rst lists every run with a record for each.
 
-Two runs give the figures below, and runs/index.rst lists every run with a
-record for each.
-
-- Run G1 is the latest build and the first clean-checkout build of one
-  commit with the current flow: commit fd14cb2, built by one `make signoff`
-  with no step run by hand (2 h 43 min). Setup, hold and port-register skew
-  met. Sign-off failed on one router marker (M3 spacing to a macro), clock
-  slew at TT on one leaf of the tree, and slew on the loads of one net.
-  runs/signoff.csv holds its figures. The integration notes and the
-  specification's clock and physical sections quote run E13's database.
-- Run E13 holds the other routed database that met timing. It took run
-  F2's mended database (clean build of commit 768d6cd) through the ECO
-  stage's threshold-voltage round of commit e8b0531 and a full `signoff
-  run`. Every check passed except electrical (19 slew pins at SS).
-
-| Target | Limit | Run G1 (fd14cb2) | Run E13 (e8b0531) |
-|---|---|---|---|
-| Throughput, positions per cycle | at least 1.0 | 1.0 | 1.0 |
-| Match latency, cycles | at most 16 | 16 (RTL and final netlist) | 16 (RTL and final netlist) |
-| Bank latency, request register to lane data | at most 4, equal in all banks | 3 in each of the eight banks | 3 in each of the eight banks |
-| Cells, planned about 50,000 | at most 100,000 | 60,989 synthesised, 68,015 placed | 60,989 synthesised, 69,613 placed |
-| Setup slack, SS, 1.0 GHz | 0 ps | +5.1 ps | +2.2 ps |
-| Hold slack, FF | 0 ps | +5.2 ps | +5.1 ps |
-| Port-register skew from the mean clock arrival | at most 50 ps | 43.7 ps SS, 35.0 TT, 31.6 FF | within 50 ps at SS, TT and FF |
-| Clock slew, TT | at most 60 ps | 85.8 ps (11 pins of one leaf) | 44.0 ps |
-| Slew | at most 0.32 ns | 24 pins over at SS, 20 at TT, 26 at FF (worst 0.344 ns), all on one net | 19 at SS (worst 0.359 ns), 1 at TT, 0 at FF |
-| Detailed-route violations | 0 | 1 (M3 spacing to a macro's obstruction) | 0 |
-| DRC and LVS | clean | clean | clean (DRC on the 92 of 459 windows that the deck draws) |
-| Static IR drop per rail | at most 3% | 2.18% | 2.30% |
-| Starting utilization | 52% | 52.00% | 52.00% |
-| Outline | 1.6:1, at most 43,874 um2 | die 263.79 x 166.32 um | die 263.79 x 166.32 um |
-| SLVT share of cells | at most 32% | 6.30% | 6.24% |
-| Power | | 129.2 mW | 129.5 mW |
+| Target | Limit | Run H1 (8f9e729) |
+|---|---|---|
+| Throughput, positions per cycle | at least 1.0 | 1.0 |
+| Match latency, cycles | at most 16 | 16 (RTL and final netlist) |
+| Bank latency, request register to lane data | at most 4, equal in all banks | 3 in each of the eight banks |
+| Cells, planned about 50,000 | at most 100,000 | 60,989 synthesised, 67,780 placed |
+| Setup slack, SS, 1.0 GHz | 0 ps | +3.8 ps |
+| Hold slack, FF | 0 ps | +6.2 ps |
+| Port-register skew from the mean clock arrival | at most 50 ps | 40.2 ps SS, 34.0 TT, 35.0 FF |
+| Clock slew, TT | at most 60 ps | 57.8 ps |
+| Slew | at most 0.32 ns | 0.299 ns SS, 0.284 TT, 0.287 FF |
+| Detailed-route violations | 0 | 0 |
+| DRC and LVS | clean | clean (DRC on the 92 of 459 windows that the deck draws) |
+| Static IR drop per rail | at most 3% | 1.98% VDD, 2.18% VSS |
+| Starting utilization | 52% | 52.00% |
+| Outline | 1.6:1, at most 43,874 um2 | die 263.79 x 166.32 um |
+| SLVT share of cells | at most 32% | 5.63% |
+| Power | | 129.0 mW |
 
 The latency figures come from zero-delay simulation of each run's final
 netlist (`make netlist-latency`) and from sign-off's bench. Sign-off times
@@ -62,27 +53,17 @@ Closed: the specification, interface, reference model and self-checking
 bench (100% of lines, 99.63% of branches, 30 of 30 mutants caught); the RTL,
 frozen at commit c0e0ea1; constraints for `func` and `shift`; the flow from
 synthesis to GDS with the floorplan, power grid and clock tree redesigned
-from their reports; setup, hold and port-register skew met at sign-off in a
-clean-checkout build (run G1); DRC and LVS clean; the project's own checks,
-which all passed on runs E13, F3 and G1; `make handoff`, whose views were
-built and read back from the final databases of runs E13, F3 and G1.
+from their reports; sign-off of run H1 and the release run on its build;
+the project's own checks on run H1 (four-state, SLVT share, utilization and
+scan targets, scan shift through all eight chains, netlist latency);
+`make handoff`, whose views were built and read back from run H1's final
+database (2 min 35 s).
 
-Open (signoff/pending):
-- Slew: in run G1, 24 pins at SS, 20 at TT and 26 at FF, all loads of one
-  net that the ECO stage read under its target and that was over the limit
-  after the stage's second route. Four attempts missed the limit: repair in the
-  ECO round (run F2), threshold-voltage swaps of the drivers (run E13),
-  stronger drivers timed on the routed extraction (run F3), and buffers on
-  the nets over the target (run G1, which took the pins over after the
-  stage's route from 122 to 25). Nothing checks slew after the second route.
-- Clock slew at TT: one leaf of run G1's tree drives 12 registers spread
-  over 87 um (85.8 ps against 60 ps).
-- Routing: one M3 spacing marker against a macro's obstruction, left by the
-  ECO stage's second route in run G1.
-- Release 1.0 is not cut: the release bars admit no pending row, and the
-  clock-slew and routing misses have not had the three attempts under which
-  a miss may stand. `signoff run --release` on run G1's build is recorded in
-  runs/g1_clean_build.rst.
+Open: the integration notes and the specification's clock and physical
+sections quote run E13's database, not run H1's, and were not remeasured.
+The clock-slew margin at TT is 2.2 ps. Hold at FF (+6.2 ps) leaves about
+the 4 to 6 ps by which flat timing of a top with several instances can read
+worse than the block alone.
 
 ## Use
 
@@ -92,8 +73,8 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks (design, bench, coverage, mutants) beside the flow through global placement, then the placed and floorplan checks and the early sign-off run side by side (13 min 14 s on this machine for commit fd14cb2, with global placement at one thread, beside another build) |
-| `make signoff` | Builds every stage that is out of date up to the GDS, runs `signoff run` in both modes (`func`, `shift`) with `--record`, then the project's own checks on the final database (2 h 43 min 30 s from a clean checkout in run G1, global placement at one thread) |
+| `make ci` | The test command: sign-off's function checks (design, bench, coverage, mutants) beside the flow through global placement, then the placed and floorplan checks and the early sign-off run side by side (12 min 43 s on this machine for commit 8f9e729, with global placement at one thread, beside another build) |
+| `make signoff` | Builds every stage that is out of date up to the GDS, runs `signoff run` in both modes (`func`, `shift`) with `--record`, then the project's own checks on the final database (2 h 42 min 19 s from a clean checkout in run H1, global placement at one thread) |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, under build/flow |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | The stages after placement (flow/backend.mk); `make route` ends with the ECO stage: extraction, repair and routing of the changed nets, and the threshold-voltage round |
 | `make handoff` | The hand-off views of the final database in build/handoff, each read back (flow/handoff.mk) |
