@@ -210,7 +210,7 @@ covers it. A fix that no routed run has judged yet is marked open.
    * - L17
      - The tree step can build a leaf whose sinks lie far apart: in run G1 ``clkbuf_leaf_31_u_row_table.buffer_clk`` (BUFx12) drives 12 registers spread over 87 um, and its far sinks reach 85.8 ps of clock slew at TT against 60 ps (11 pins). Run F3's tree, from another placement, had no clock pin over 60 ps. The extraction of that net did not change in the ECO stage, so the leaf came so from the tree step.
      - serious
-     - The threshold-voltage round's SL swap gained 2 ps. Tree steps run again on G1's placement with a clustering diameter of 20 um or a cluster size of 8 still left a leaf of that clock 73 um wide (run G1 record, section 6), so the clustering settings do not bound it. The tree step now cuts each register leaf spread over 60 um at its widest gaps into parts of at most 30 um, each part away from the leaf buffer driven by a copy of that buffer from the same net (flow/cts.tcl). In run H1 it cut two leaves of the row-table buffer clock (71.3 and 65.2 um), and no clock pin was over 60 ps at TT at sign-off (CLOCK_SLEW).
+     - The threshold-voltage round's SL swap gained 2 ps. Tree steps run again on G1's placement with a clustering diameter of 20 um or a cluster size of 8 still left a leaf of that clock 73 um wide (run G1 record, section 6), so the clustering settings do not bound it. The tree step now cuts each register leaf spread over 60 um at its widest gaps into parts of at most 30 um, each part away from the leaf buffer driven by a copy of that buffer from the same net (flow/cts.tcl). In run H1 it cut two leaves of the row-table buffer clock (71.3 and 65.2 um), and no clock pin was over 60 ps at TT at sign-off (57.8 ps worst, on a candidate-queue leaf).
      - runs G1 and H1
    * - L18
      - The ECO stage's second route can leave a marker, and the nets that it routes again as neighbours can come out longer: in run G1 it left one M3 spacing marker between ``_046122_`` and the bank-3 macro's obstruction (19 before it), and the net ``net12687`` went over the slew limit after it. Neither the router's marker nor slew is checked again before sign-off.
