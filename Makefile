@@ -194,3 +194,5 @@ clean-flow:
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/gate_level.mk
+include scripts/correlation.mk
+include scripts/figures.mk

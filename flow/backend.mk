@@ -4,8 +4,8 @@
 # Included at the end of the root Makefile, whose RESULTS, ORFS, STAMPS and
 # stamp rule it uses.
 
-CTS_TCL   := flow/cts_setup.tcl flow/cts.tcl
-GRT_TCL   := flow/global_route.tcl
+CTS_TCL   := flow/cts_setup.tcl flow/cts.tcl flow/wire_rc.tcl
+GRT_TCL   := flow/global_route.tcl flow/wire_rc.tcl
 FINAL_TCL := flow/final_setup.tcl
 
 $(STAMPS)/cts.sha: $(CTS_TCL) flow/config_backend.mk FORCE ; $(stamp)
@@ -153,8 +153,9 @@ report-layout:
 # =============================================================================
 # Builds the GDS from whatever stage is out of date, runs every sign-off check
 # in both modes and records the figures in runs/signoff.csv, then runs the
-# project's own checks on the final database. Each part runs even if the one
-# before it fails, and the target fails if any did.
+# project's own checks, the correlation report and the figures of the final
+# database. Each part runs even if the one before it fails, and the target
+# fails if any did.
 
 FINAL_DB := $(RESULTS)/6_final.odb
 
@@ -164,6 +165,8 @@ signoff: $(RESULTS)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_DB=$(FINAL_DB) GATE_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
+	$(MAKE) --no-print-directory figures || status=1; \
 	exit $$status
 
 own-checks: four-state check-slvt check-floorplan scan-shift netlist-latency

@@ -4,6 +4,7 @@
 
 # The platform estimates clock wires at 51 ohm/um. The trunks run on M5 and
 # M6, and M5 has 19.
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_wire_rc -clock -layer M5
 
 # =============================================================================

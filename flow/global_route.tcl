@@ -11,6 +11,9 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
 
+# Layer capacitance as the routed extraction gives it
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 # =============================================================================
 # Congestion map and slew repair
 # =============================================================================
@@ -49,9 +52,14 @@ proc ::repair_design_helper {} {
 set ::env(TNS_END_PERCENT) 5
 set ::grt_setup_iterations 600
 
+# With the fitted capacitance, what the estimate still misses is the router's
+# vias on multi-sink nets, which came to 2.4 times the global route's on the
+# worst paths of run J1. Setup is repaired to a 20 ps margin to cover them.
+set ::grt_setup_margin 20
+
 proc ::repair_timing_helper {args} {
   set start [clock seconds]
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -setup_margin $::grt_setup_margin \
     -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::grt_setup_iterations -verbose
   puts "global_route.tcl: setup repair took [expr {[clock seconds] - $start}] s"
   set start [clock seconds]

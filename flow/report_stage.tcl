@@ -8,6 +8,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 
+# The wire model of the tree and global-route steps, from the tree on
+if {$::env(STAGE_ODB) ne "3_place.odb"} {
+  source [file join [file dirname [info script]] wire_rc.tcl]
+}
+
 set parasitics $::env(STAGE_PARASITICS)
 if {$parasitics eq "placement"} {
   set_wire_rc -clock -layer M5
