@@ -53,8 +53,9 @@ set eco_route_passes 8
 # A pin that the router finds without an access point stops it (DRT-1231),
 # as on run E10's database in the third pass of the first attempt, which also
 # routed again the nets beside each new cell. The nets on the cells around
-# such a pin are then routed again too, at most twice.
-set eco_access_retries 2
+# such a pin are then routed again too, at most four times. Run J1 stopped
+# after two retries, each of whose routes named pins that were new.
+set eco_access_retries 4
 set eco_access_gap 1.0
 
 # =============================================================================

@@ -234,19 +234,26 @@ proc eco_route_retry {block report end_iter retries gap_um} {
     if {!$failed} {
       return $result
     }
-    if {$attempt >= $retries
-        || ![regexp {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $output -> inst_name]} {
+
+    # Every pin that the router names, since one attempt can name several
+    # (run J1 named two and the retry mended only the first)
+    set inst_names [lsort -unique [lmap {match name} \
+      [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $output] {set name}]]
+    if {$attempt >= $retries || [llength $inst_names] == 0} {
       error $result
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: $inst_name from the router's message names no cell"
+    set boxes {}
+    foreach inst_name $inst_names {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: $inst_name from the router's message names no cell"
+      }
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set box [$inst getBBox]
-    set near [eco_nets_near $block $index $row_y0 $row_height \
-                [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $gap $gap 0]
+    set near [eco_nets_near $block $index $row_y0 $row_height $boxes $gap $gap 0]
     set destroyed [eco_destroy_wires $block [dict keys $near]]
-    puts "eco: $inst_name has a pin without access point; [dict size $near] nets around it to route again ($destroyed wires removed)"
+    puts "eco: [join $inst_names {, }] with a pin without access point; [dict size $near] nets around them to route again ($destroyed wires removed)"
   }
 }
 

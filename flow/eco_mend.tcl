@@ -111,7 +111,7 @@ proc mend_markers {block markers report passes same_gap other_gap} {
   set names [dict merge $names $near]
   set destroyed [eco_destroy_wires $block [dict keys $names]]
   puts "eco_mend.tcl: $at_markers signal nets named at the markers ($unknown other sources), [dict size $names] nets with their neighbours, $destroyed wires removed"
-  return [eco_route_retry $block $report $passes 2 1.0]
+  return [eco_route_retry $block $report $passes 4 1.0]
 }
 
 set markers [mend_markers $block $markers $second $mend_route_passes \
@@ -195,7 +195,7 @@ if {$over > 0} {
   }
   set destroyed [eco_destroy_wires $block $changed_nets]
   puts "eco_mend.tcl: [llength $changed_nets] changed nets to route again ($destroyed wires removed)"
-  set markers [eco_route_retry $block $third $mend_route_passes 2 1.0]
+  set markers [eco_route_retry $block $third $mend_route_passes 4 1.0]
   set markers [mend_markers $block $markers $fourth $mend_route_passes \
                  $mend_same_row_gap $mend_other_row_gap]
 
