@@ -144,6 +144,21 @@ congestion-map: $(RESULTS)/4_cts.odb
 	  run RUN_SCRIPT=$(CURDIR)/flow/congestion_run.tcl RUN_LOG_NAME_STEM=congestion_map
 	python3 scripts/congestion_picture.py $(REPORTS)/congestion $(REPORTS)/congestion/congestion.png
 
+# Named endpoints, each with its worst setup path at SS, on the global-route
+# estimate and on the routed extraction before the ECO stage.
+REPORT_ENDPOINTS ?= u_ingress.slot_open[14]$$_DFF_P_/D u_window.b1_mask1[0][2]$$_SDFF_PP0_/D \
+                    u_hash.f1_row[0][83]$$_DFF_P_/D u_window.g_bank*.u_bank.u_macro/addr_in*
+ENDPOINT_REPORT   = REPORT_ENDPOINTS='$(REPORT_ENDPOINTS)' REPORT_WIRE_RC=$(CURDIR)/flow/wire_rc.tcl \
+                    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_endpoints.tcl
+
+.PHONY: report-endpoints
+
+report-endpoints:
+	$(ENDPOINT_REPORT) RUN_LOG_NAME_STEM=endpoints_grt \
+	  STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=global_routing
+	$(ENDPOINT_REPORT) RUN_LOG_NAME_STEM=endpoints_routed \
+	  STAGE_ODB=5_3_fillcell.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=5_3_fillcell.spef
+
 report-layout:
 	@grep -h "GRT-0096\|Total.*overflow\|^Total " $(LOGS)/5_1_grt.log | tail -4
 	@grep -h "Number of violations\|violations =" $(LOGS)/5_2_route.log | tail -2

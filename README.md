@@ -78,6 +78,9 @@ Verilator, Icarus Verilog, KLayout and Python 3.
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage, under build/flow |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | The stages after placement (flow/backend.mk); `make route` ends with the ECO stage: extraction, repair and routing of the changed nets, and the threshold-voltage round |
 | `make handoff` | The hand-off views of the final database in build/handoff, each read back (flow/handoff.mk) |
+| `make correlation` | The 200 worst setup paths of the routed database before the ECO stage, timed again on the global-route estimate, with the difference split into cell, wire and clock parts and by layer (scripts/correlation.mk; part of `make signoff`) |
+| `make figures` | The clock, cell, floorplan, pin and grid figures of the final database at SS and FF on sign-off's parasitics, and sign-off's own figures with the integration allowances (scripts/figures.mk; part of `make signoff`) |
+| `make report-endpoints` | The worst setup path to each of `REPORT_ENDPOINTS` at global route and on the routed extraction (scripts/report_endpoints.tcl) |
 | `make congestion-map` | Congestion maps by layer from a global route of the tree database, in an off-screen GUI session |
 | `make report-place`, `report-cts`, `report-grt`, `report-final` | Setup at the slow corner, hold at the fast corner, skew and area of a stage |
 | `make check-floorplan` | Utilization as the specification defines it, macro rows, keep-outs and scan targets |
