@@ -217,6 +217,16 @@ covers it. A fix that no routed run has judged yet is marked open.
      - serious
      - Two probes on G1's databases (run G1 record, section 7): more rounds of the second route moved only ``_046122_`` and the marker came back each round, since every fresh route starts again at the router's first passes; a slew guard in the threshold-voltage round did not help, since ``net12687`` was over the limit before the round. The marker sat on a VIA23 on the first M2 track above the macro, whose M3 landing lay 0.013 um from the macro's M3 obstruction. The second route now runs up to 64 passes (on G1's database the marker cleared at pass 11), and a slew round after it buffers each net with a load over 300 ps at SS or FF, routes and mends again, and writes the result only if no marker is left (flow/eco_mend.tcl). In run H1 the second route ended with no marker, the round buffered 2 nets and routed them clean, and sign-off found no marker and no slew pin over the limit.
      - runs G1 and H1
+   * - L19
+     - The routed database reads setup far worse than the global-route estimate that the repair worked on, so closure rests on the ECO stage: run H1 read +0.03 ps at global route and -105.1 ps routed, run J1 -15.5 and -88.7 ps, and run J1's synthesis differed from run H1's by 20 cells from the same RTL.
+     - serious
+     - The correlation of run J1's 200 worst paths (runs/j1_correlation.txt) found wire length within 1.5% and the clock parts cancelling, and the loss in the data path from the capacitance of M3, M4, M6 and M7 (8 to 34% over the platform's values) and from the router's vias on wide nets (2.4 times the global route's). The tree step, global route and the stage reports now take the fitted capacitance (flow/wire_rc.tcl), and global route repairs setup to a 20 ps margin. In run K1 the routed capacitance of the worst paths' nets equalled the estimate's (0.99, run J1 1.09) and the routed WNS lay 21.0 ps below the estimated one (run J1: 73.2 ps). Open: the repair at global route ended at -91.9 ps there, because each legalisation and incremental route after a repair moved the estimate by up to 74 ps, and the vias of wide nets are still not estimated (run K1 record).
+     - ``make correlation``, part of ``make signoff``; runs J1 and K1
+   * - L20
+     - The ECO stage's route can stop on pins without an access point (DRT-1231) after its retries: run J1's first attempt named two scan-enable pins, the retry mended the nets around the first only, and the third attempt named two more.
+     - serious
+     - Each retry now reroutes the nets around every pin that the router named, up to four times, in both ECO sessions (flow/eco_lib.tcl). In run K1 the ECO stage's routes named no such pin, so the new retry was not exercised.
+     - runs J1 and K1
 
 4. Review of the floorplan change
 =================================

@@ -35,10 +35,10 @@ round on F2's mended database, E13 with the round of commit e8b0531 and
 E12 with an earlier draft of its slew step. F3's and G1's figures are
 sign-off's; G1's overflow cleared at the 12th extra pass, and its DRC column
 is the DRC check's count (the router's check found one marker, run
-record). J1's slack is from its routed database,
-extracted by the ECO stage before its repair, its DRC column the router's
-count after the detailed route, its area from global route, and its
-overflow cleared at the 11th extra pass. Hold is the
+record). J1's and K1's slack is from the routed
+database, extracted by the ECO stage before its repair, their DRC column the
+router's count after the detailed route, their area from global route, and
+their overflow cleared at the 11th and 14th extra pass. Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -73,7 +73,8 @@ E13   E12 with registers in the slew step  e8b0531   sign-off            +2.2   
 F3    Clean build, ECO drive strength      12cda0c   sign-off            -1.0       -1.9       0     0         0      8,832      Clean build of commit ac6bdfe, ECO stage of 12cda0c
 G1    Clean build, ECO buffering           fd14cb2   sign-off            +5.1       0          0     0         0      8,712      Clean-checkout build of commit fd14cb2
 H1    Clean build, leaf split, slew round  8f9e729   sign-off, release   +3.8       0          0     0         0      8,680      Clean-checkout build of commit 8f9e729
-J1    Clean build of 1.0's flow, host 3   29d8b98   ECO route           -88.7      -3,336     0     0         0      8,692      Clean build of 29d8b98 and its correlation study
+J1    Clean build of 1.0's flow, host 3    29d8b98   ECO route           -88.7      -3,336     0     0         0      8,692      Clean build of 29d8b98 and its correlation study
+K1    Clean build, fitted wire model       6360de7   ECO route           -112.9     -4,080     2     0         0      8,719      Clean build of 6360de7
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.

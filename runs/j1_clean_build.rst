@@ -135,14 +135,14 @@ The twenty worst endpoints are the line registers of the window
 The paths named from earlier runs were read on the same two databases with
 scripts/report_endpoints.tcl. Slack is listed below, in ps, at SS.
 
-======================================================  ========  ======
-Endpoint                                                Estimate  Routed
-======================================================  ========  ======
-``u_ingress.slot_open[14]`` (from ``in_tvalid``)        +18.6     +14.8
-``u_window.b1_mask1[0][2]``                             +8.7      +33.2
-``u_hash.f1_row[0][83]``                                +17.7     -14.0
-``u_window.g_bank[*].u_bank.u_macro/addr_in[*]``, worst +1.0      -17.8
-======================================================  ========  ======
+=======================================================  ========  ======
+Endpoint                                                 Estimate  Routed
+=======================================================  ========  ======
+``u_ingress.slot_open[14]`` (from ``in_tvalid``)         +18.6     +14.8
+``u_window.b1_mask1[0][2]``                              +8.7      +33.2
+``u_hash.f1_row[0][83]``                                 +17.7     -14.0
+``u_window.g_bank[*].u_bank.u_macro/addr_in[*]``, worst  +1.0      -17.8
+=======================================================  ========  ======
 
 None of them needs more than the flow gives: each moves by the same
 mechanism as the worst 200, and ``u_ingress.slot_open[14]`` starts at a port

@@ -9,17 +9,29 @@ AXI4-Stream ports, at one position per cycle. It is hardened flat in ASAP7 at
 
 <img src="runs/h1_routed.png" width="320" alt="Routed layout of run H1, M1 to M7 and the M8/M9 grid">
 
+## Releases
+
+A tag does not travel with the repository, so each release is named here by
+its commit.
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | 3bba541 (stages built from 8f9e729) | H1 | First sign-off: SIGNOFF PASS in `func` and `shift`, release run passed, hand-off views read back |
+| 1.1 | not cut | | Base flow to close before detailed routing (open, see Status) |
+
 ## Targets and results
 
-The block is signed off in release 1.0 (tag `v1.0`). Run H1, a clean
-checkout of commit 8f9e729 built by one `make signoff` with no step run by
-hand (2 h 42 min), gave SIGNOFF PASS in both modes (`func`, `shift`) once
-the pending list was cleared in commit 3bba541, which changes no stage
-input: `make signoff` at that commit in the same checkout rebuilt nothing
-and passed (runs/h1_clean_build.rst). `signoff run --release` on the same
-build also passed. The `signoff` command is the sign-off tool, and its
-verdict is the only sign-off. runs/signoff.csv holds run H1's figures, and
-runs/index.rst lists every run with a record for each.
+Release 1.0 is signed off. Run H1, a clean checkout of commit 8f9e729 built
+by one `make signoff` with no step run by hand (2 h 42 min), gave SIGNOFF
+PASS in both modes (`func`, `shift`) once the pending list was cleared in
+commit 3bba541, which changes no stage input (runs/h1_clean_build.rst).
+`signoff run --release` on the same build also passed. The flow on main has
+changed since (from commit 5222185) and has not signed off: its first clean
+build, run K1, stood at -86.4 ps of setup after the ECO stage's routes
+(Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
+is the sign-off tool, and its verdict is the only sign-off. runs/signoff.csv
+holds run H1's figures, and runs/index.rst lists every run with a record for
+each.
 
 | Target | Limit | Run H1 (8f9e729) |
 |---|---|---|
@@ -52,18 +64,71 @@ macros are estimates.
 Closed: the specification, interface, reference model and self-checking
 bench (100% of lines, 99.63% of branches, 30 of 30 mutants caught); the RTL,
 frozen at commit c0e0ea1; constraints for `func` and `shift`; the flow from
-synthesis to GDS with the floorplan, power grid and clock tree redesigned
-from their reports; sign-off of run H1 and the release run on its build;
-the project's own checks on run H1 (four-state, SLVT share, utilization and
-scan targets, scan shift through all eight chains, netlist latency);
-`make handoff`, whose views were built and read back from run H1's final
-database (2 min 35 s).
+synthesis to GDS; sign-off of run H1 and the release run on its build; the
+project's own checks on run H1; `make handoff` on run H1's final database.
 
-Open: the integration notes and the specification's clock and physical
-sections quote run E13's database, not run H1's, and were not remeasured.
-The clock-slew margin at TT is 2.2 ps. Hold at FF (+6.2 ps) leaves about
-the 4 to 6 ps by which flat timing of a top with several instances can read
-worse than the block alone.
+Release 1.0's closure rests on the ECO stage after detailed routing, and a
+clean build of the same flow on another host does not close. Run J1, a clean
+build of commit 29d8b98 on this host, synthesised 61,009 cells (run H1:
+60,989), read setup -15.5 ps at the end of global route and -88.7 ps on its
+routed extraction, and stopped in the ECO stage at DRT-1231
+(runs/j1_clean_build.rst). Its correlation study (`make correlation`,
+runs/j1_correlation.txt) put the gap in the data path: the upper layers
+extract 8 to 34% more capacitance per um than the platform's layer values,
+and the router lays 2.4 times the global route's vias on wide nets, while
+wire length agrees within 1.5% and the clock parts cancel. The flow now
+estimates with the fitted capacitance (flow/wire_rc.tcl), repairs setup at
+global route to a 20 ps margin, and retries the ECO route after DRT-1231 on
+every pin named (commits 5222185 and 6360de7).
+
+Run K1, a clean build of commit 6360de7 on the same host, shows what that
+bought (runs/k1_clean_build.rst, runs/k1_correlation.txt). The routed
+database before the ECO stage read -112.9 ps against -91.9 ps estimated at
+the end of global route, 21.0 ps apart (run J1: 73.2 ps), and the routed
+capacitance of the 200 worst paths' nets equals the estimate's (0.99; run
+J1: 1.09). The wide nets' vias are still left (21.8 ps per endpoint on nets
+of 16 sinks and more).The ECO stage then
+routed clean but left -86.4 ps after its routes (run H1: -64.6 ps), and the
+build was still in that stage when these figures were written, so run K1's
+sign-off is not recorded.
+
+Open:
+- Release 1.1 is not cut. The base flow does not yet close before detailed
+  routing. In run K1 the repair at global route reached -18.0 ps on its
+  estimate, and the legalisation and incremental route that follow each
+  repair moved the figure to -91.9 ps. Replayed step by step on run K1's
+  tree database, the same sequence moved it by 4 to 57 ps from one
+  incremental route to the next, so the global-route estimate is not yet
+  stable enough to close against. Which nets carry that shift was not
+  measured.
+- The paths from `u_ingress.f0_pos` into `u_hash.f1_row` lead the routed
+  figures of run K1: the launch register is clocked 60 to 80 ps after the
+  capture registers, and the position fans out through BUFx10 trees of 71
+  and 77 loads.
+- Global route still needs 11 extra passes to clear its overflow and detailed
+  route peaks at 37.7 GB (run J1). The correlation ties neither to detours
+  (routed length within 1.5% of the guides), so the floorplan was not
+  changed for it.
+- The integration notes and the specification's clock and physical sections
+  quote run E13's database. `make figures` now measures them on a final
+  database, but no 1.1 release database exists to measure.
+- Hold at FF (+6.2 ps in run H1) leaves about the 4 to 6 ps by which flat
+  timing of a top with several instances can read worse than the block
+  alone, and the clock-slew margin at TT is 2.2 ps.
+
+## Reproducibility
+
+Runs J1 and K1 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
+clock) with Yosys 0.69+post (git sha1 v0.69), OpenROAD 26Q2, `signoff` 1.6d
+and the ORFS installation in `$FLOW_HOME`, which records no commit. Thread
+counts are pinned by stage, since the placer's and the router's results
+depend on them: synthesis, floorplan, resize, detailed placement, clock tree,
+global route, final report and sign-off at `NUM_CORES` (8); global placement
+at `PLACE_CORES` (1); detailed route and both ECO route sessions at
+`ROUTE_CORES` (14); the threshold-voltage round at `VT_CORES` (4); the
+correlation and figures reports at 4. Run H1's host and tool versions were
+not recorded. Its synthesis gave 20 cells fewer than runs J1 and K1 from the
+same RTL.
 
 ## Use
 
