@@ -101,7 +101,7 @@ Open:
   incremental route to the next, so the global-route estimate is not yet
   stable enough to close against. Which nets carry that shift was not
   measured.
-- The paths from `u_ingress.f0_pos` into `u_hash.f1_row` lead the routed
+- The paths from `u_ingress.f0_pos` into `u_hash.f1_row` are the worst routed
   figures of run K1: the launch register is clocked 60 to 80 ps after the
   capture registers, and the position fans out through BUFx10 trees of 71
   and 77 loads.
