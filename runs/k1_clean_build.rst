@@ -157,10 +157,10 @@ it -86.4 ps, the same kind of loss between an estimate and the routed wires
 as at global route. In run H1 the stage ended at -64.6 ps and the
 threshold-voltage round recovered 70 ps from there.
 
-This record was written while the stage's slew round was still routing
-(1 h 50 min into the build). The threshold-voltage round, the final
-database, sign-off, the project's own checks and ``make figures`` of run K1
-were not reached by then and are not recorded here.
+The build was stopped in the stage's slew round, while it routed the
+neighbours of a marker again (3 h 0 min into the build), to end the working
+session. The threshold-voltage round, the final database, sign-off, the
+project's own checks and ``make figures`` of run K1 were not run.
 
 5. What it decided
 ==================

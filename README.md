@@ -89,8 +89,7 @@ capacitance of the 200 worst paths' nets equals the estimate's (0.99; run
 J1: 1.09). The wide nets' vias are still left (21.8 ps per endpoint on nets
 of 16 sinks and more).The ECO stage then
 routed clean but left -86.4 ps after its routes (run H1: -64.6 ps), and the
-build was still in that stage when these figures were written, so run K1's
-sign-off is not recorded.
+build was stopped in that stage's slew round, so run K1 has no sign-off.
 
 Open:
 - Release 1.1 is not cut. The base flow does not yet close before detailed
