@@ -87,9 +87,9 @@ database before the ECO stage read -112.9 ps against -91.9 ps estimated at
 the end of global route, 21.0 ps apart (run J1: 73.2 ps), and the routed
 capacitance of the 200 worst paths' nets equals the estimate's (0.99; run
 J1: 1.09). The wide nets' vias are still left (21.8 ps per endpoint on nets
-of 16 sinks and more).The ECO stage then
-routed clean but left -86.4 ps after its routes (run H1: -64.6 ps), and the
-build was stopped in that stage's slew round, so run K1 has no sign-off.
+of 16 sinks and more). The ECO stage then routed clean but left -86.4 ps
+after its routes (run H1: -64.6 ps), and the build was stopped in that
+stage's slew round, so run K1 has no sign-off.
 
 Open:
 - Release 1.1 is not cut. The base flow does not yet close before detailed
@@ -104,13 +104,16 @@ Open:
   figures of run K1: the launch register is clocked 60 to 80 ps after the
   capture registers, and the position fans out through BUFx10 trees of 71
   and 77 loads.
-- Global route still needs 11 extra passes to clear its overflow and detailed
-  route peaks at 37.7 GB (run J1). The correlation ties neither to detours
+- Global route still needs 11 to 14 extra passes to clear its overflow, and
+  detailed route peaks at 37 to 38 GB (runs J1 and K1). The correlation ties neither to detours
   (routed length within 1.5% of the guides), so the floorplan was not
   changed for it.
 - The integration notes and the specification's clock and physical sections
   quote run E13's database. `make figures` now measures them on a final
-  database, but no 1.1 release database exists to measure.
+  database, but no 1.1 release database exists to measure. It has run only
+  on a tree database with placement parasitics, and its sign-off step only
+  on a report built by hand in the format of sign-off's report, not yet on a
+  real one.
 - Hold at FF (+6.2 ps in run H1) leaves about the 4 to 6 ps by which flat
   timing of a top with several instances can read worse than the block
   alone, and the clock-slew margin at TT is 2.2 ps.
