@@ -138,7 +138,7 @@ Addr     Name        Type  Reset        Contents
 0x10     POSITIONS   RW    0            positions that left B5
 0x14     LITERALS    RW    0            literal bytes sent to the literal FIFO
 0x18     MATCHES     RW    0            sequence records with a match
-0x1C     DROPPED     RW    0            hit lanes refused by bank arbitration
+0x1C     DROPPED     RW    0            lanes refused by bank arbitration
 0x20     FRAMES      RW    0            records with FRAME_END
 =======  ==========  ====  ===========  =====================================================
 

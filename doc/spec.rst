@@ -279,10 +279,12 @@ word (L div 8) mod 256, so the banks hold the last 2048 lines.
 Every position x in B0 may request banks for three kinds of user, granted in
 B1 in this order:
 
-1. Lane 0 (repeat), always granted.
+1. Lane 0 (repeat), granted unless the line writer is urgent and needs one of
+   its banks. It is then dropped and counted in DROPPED.
 2. The line writer: the oldest unwritten line Lw, requested by every position
    x with Lw < line(x), to its bank. When refused it asks again at the next
-   position.
+   position. It is urgent when line(x) - Lw is 4 or more, and an urgent writer
+   is never refused.
 3. Hit lanes 1 to LANES-1 in order. A lane is granted only if every bank that
    it needs is still free, and is otherwise dropped and counted in DROPPED. A
    dropped candidate is never retried.
@@ -316,9 +318,18 @@ line(x) of the next position to issue at B0 and Lw two cycles ago, which covers
 B0's current bytes, the writer and the lines that B2 takes for lanes.
 ``in_tready`` is high when the next beat's slot is free.
 
-The writer falls behind line(x) by at most three lines, because the repeat lane
-holds any one bank for at most 32 consecutive positions. Eight lines therefore
-leave at least three lines of input ahead of B0.
+While the repeat offset stays the same, the repeat lane holds any one bank for
+at most 32 consecutive positions, so the writer falls behind line(x) by at most
+three lines. A repeat offset that changes with every match can follow x and
+hold the writer's bank for good. The writer's bank is therefore taken from the
+repeat lane once line(x) - Lw reaches 4, which bounds the lag at B0 to four
+lines. The buffer then holds at most Lw two cycles ago up to line(x) + 1, which
+is seven lines, so the beat that carries byte x+16 always has a free slot and
+B0 never waits for the writer. With seven lines behind, the buffer would be
+full of unwritten lines and no position could issue, so the bound must stay
+below that. The repeat lane loses at most one position in 16 to the writer, and
+a chained match that loses its repeat lane closes at the bytes already
+verified.
 
 5. Emitter
 ==========

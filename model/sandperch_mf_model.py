@@ -27,6 +27,7 @@ POSITION_MASK = 0xFFFF
 BANKS = 8
 BANK_WORDS = 256
 BUFFER_LINES = 8
+WRITER_URGENT_LAG = 4
 START_REPEATS = (1, 4, 8)
 
 # ---------------------------------------------------------------------------
@@ -319,16 +320,25 @@ class SandperchModel:
         busy = set()
         reads = []
 
-        if needs[0] is not None:
-            busy.update(bank for bank, _ in needs[0])
-            reads += needs[0]
-
         line12 = (position & POSITION_MASK) >> 4
         writer12 = self.writer_line & LINE_MASK
         lag = (line12 - writer12) % (LINE_MASK + 1)
-        if lag >= BUFFER_LINES:
+        if lag > WRITER_URGENT_LAG:
             raise ModelError(f"line writer {lag} lines behind at position {position}")
         self.result.max_writer_lag = max(self.result.max_writer_lag, lag)
+
+        # A writer that has fallen WRITER_URGENT_LAG lines behind takes its
+        # bank from the repeat lane, which is then dropped.
+        if needs[0] is not None:
+            writer_bank = writer12 % BANKS
+            if lag >= WRITER_URGENT_LAG and any(bank == writer_bank for bank, _ in needs[0]):
+                offsets[0] = None
+                needs[0] = None
+                self.result.counters["DROPPED"] += 1
+            else:
+                busy.update(bank for bank, _ in needs[0])
+                reads += needs[0]
+
         if lag > 0:
             bank = writer12 % BANKS
             if bank not in busy:

@@ -150,6 +150,8 @@ module mf_window #(
   logic        writer_request_next;
   logic        writer_blocked_now;
   logic        writer_blocked_next;
+  logic        writer_urgent_now;
+  logic        writer_urgent_next;
   logic        writer_grant;
 
   // Repeat offset: the newest settled start of the frame at B0. While the
@@ -197,6 +199,15 @@ module mf_window #(
   assign writer_request_now  = b0_issue & (writer_line != b0_pos[15:4]);
   assign writer_request_next = b0_issue & ((writer_line + 12'd1) != b0_pos[15:4]);
 
+  // A writer four lines behind line(x) takes its bank from the repeat lane.
+  // Offsets that move with x can hold one bank for good, and the byte buffer
+  // stops accepting beats once the writer is seven lines behind.
+  logic [11:0] writer_lag;
+
+  assign writer_lag         = b0_pos[15:4] - writer_line;
+  assign writer_urgent_now  = writer_lag >= 12'd4;
+  assign writer_urgent_next = writer_lag >= 12'd5;
+
   // The repeat lane's hold on the writer's bank is decided here for both
   // values of Lw, so that the writer grant in B1 is a single gate. It drives
   // the bank enables and the write-data register beside the banks. The issue
@@ -223,17 +234,22 @@ module mf_window #(
   logic [7:0]  b1_mask1        [LANES];
   logic        b1_writer_request;
   logic        b1_writer_blocked;
+  logic        b1_repeat_yields;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       b1_writer_request <= 1'b0;
       b1_writer_blocked <= 1'b0;
+      b1_repeat_yields  <= 1'b0;
       for (int l = 0; l < LANES; l++) begin
         b1_request[l] <= 1'b0;
       end
     end else begin
       b1_writer_request <= writer_grant ? writer_request_next : writer_request_now;
-      b1_writer_blocked <= writer_grant ? writer_blocked_next : writer_blocked_now;
+      b1_writer_blocked <= writer_grant ? (writer_blocked_next & ~writer_urgent_next) :
+                                          (writer_blocked_now & ~writer_urgent_now);
+      b1_repeat_yields  <= writer_grant ? (writer_request_next & writer_blocked_next & writer_urgent_next) :
+                                          (writer_request_now & writer_blocked_now & writer_urgent_now);
       for (int l = 0; l < LANES; l++) begin
         b1_request[l] <= request[l];
       end
@@ -267,13 +283,13 @@ module mf_window #(
 
   // repeat lane, writer, then hit lanes in order
   always_comb begin
-    grant[0]     = b1_request[0];
-    bank_used    = b1_request[0] ? (b1_mask0[0] | b1_mask1[0]) : 8'd0;
+    grant[0]     = b1_request[0] & ~b1_repeat_yields;
+    bank_used    = grant[0] ? (b1_mask0[0] | b1_mask1[0]) : 8'd0;
     writer_grant = b1_writer_request & ~b1_writer_blocked;
     if (writer_grant) begin
       bank_used = bank_used | writer_bank;
     end
-    dropped = 3'd0;
+    dropped = {2'd0, b1_request[0] & ~grant[0]};
     for (int l = 1; l < LANES; l++) begin
       grant[l] = b1_request[l] & ~|(bank_used & (b1_mask0[l] | b1_mask1[l]));
       if (grant[l]) begin
@@ -412,7 +428,7 @@ module mf_window #(
 
   always_comb begin
     bank_collision = 8'd0;
-    if (writer_grant & b1_request[0]) begin
+    if (writer_grant & grant[0]) begin
       bank_collision = writer_bank & (b1_mask0[0] | b1_mask1[0]);
     end
     for (int l = 1; l < LANES; l++) begin
@@ -437,8 +453,18 @@ module mf_window #(
     end
   end
 
+  logic b1_repeat_holds_writer;
+  logic b1_writer_urgent;
+
+  assign b1_repeat_holds_writer = b1_request[0] & |((b1_mask0[0] | b1_mask1[0]) & writer_bank);
+  assign b1_writer_urgent       = (issued_pos[15:4] - writer_line) >= 12'd4;
+
   writer_grant_exact : assert property (@(posedge clk) disable iff (reset)
-    writer_grant == (b1_writer_request & ~(b1_request[0] & |((b1_mask0[0] | b1_mask1[0]) & writer_bank))));
+    writer_grant == (b1_writer_request & ~(b1_repeat_holds_writer & ~b1_writer_urgent)));
+  repeat_yields_exact : assert property (@(posedge clk) disable iff (reset)
+    b1_repeat_yields == (b1_writer_request & b1_repeat_holds_writer & b1_writer_urgent));
+  writer_lag_bounded : assert property (@(posedge clk) disable iff (reset)
+    !b0_issue | (writer_lag <= 12'd4) | ((writer_lag == 12'd5) & writer_grant));
   one_user_per_bank : assert property (@(posedge clk) disable iff (reset) bank_collision == 8'd0);
   banked_lines_written : assert property (@(posedge clk) disable iff (reset) bank_class_wrong == '0);
 
