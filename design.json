@@ -34,7 +34,8 @@
       "+test=window",
       "+test=reset",
       "+test=regs",
-      "+test=long"
+      "+test=long",
+      "+test=writer"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1332,6 +1332,7 @@ module sandperch_mf_tb;
       "blocks":       run_case("blocks", FEED_STEADY, READY_ALWAYS);
       "window":       run_case("window", FEED_STEADY, READY_ALWAYS);
       "long":         run_case("long", FEED_PAUSES, READY_ALWAYS);
+      "writer":       run_case("writer", FEED_STEADY, READY_ALWAYS);
       "reset":        test_reset();
       "regs":         test_regs();
       default:        abort({"unknown test '", test_name, "'"});
