@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                  # ceiling, twice the estimate of 50,000
+cells = 50000                   # planned size, the hand-off sheet's estimate
 
 [limits]
 ir_drop_pct = 3                 # static drop per rail
