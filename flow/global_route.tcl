@@ -70,6 +70,41 @@ proc ::repair_timing_helper {args} {
 }
 
 # =============================================================================
+# Setup rounds on the final routes
+# =============================================================================
+# Each repair is legalised and its moved nets routed again, and that moved the
+# estimate by 4 to 74 ps after the repair had met its margin (run K1). In run
+# K2 the hash's paths lost 131 ps of data delay in that step after the hold
+# repair, with their clocks unchanged, and a second round recovered it. The
+# flow's power-recovery call is the one step between the last legalisation
+# and the last incremental route, so it is used here for further setup rounds:
+# route the moved nets, estimate, and while setup fails, repair again and
+# legalise. Power recovery itself is not run.
+
+set ::grt_setup_rounds 3
+set ::grt_round_iterations 300
+
+proc ::recover_power_helper {} {
+  for {set round 1} {$round <= $::grt_setup_rounds} {incr round} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set wns [sta::worst_slack -max]
+    puts [format "global_route.tcl: round %d on the routed repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+            $round $wns [sta::total_negative_slack -max] \
+            [sta::worst_slack -min]]
+    global_route -start_incremental
+    if {$wns >= 0.0} {
+      break
+    }
+    set start [clock seconds]
+    repair_timing -setup -setup_margin $::grt_setup_margin \
+      -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::grt_round_iterations
+    detailed_placement
+    puts "global_route.tcl: round $round repair took [expr {[clock seconds] - $start}] s"
+  }
+}
+
+# =============================================================================
 # Antennas
 # =============================================================================
 # The ASAP7 technology LEF has no antenna rules, so repair has nothing to act
