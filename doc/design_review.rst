@@ -268,3 +268,26 @@ vertical tracks over the row-table row were worked through without one.
      - moderate
      - The window is derived from the core and the two macro masters' heights, less the macro halo.
      - run E3
+
+5. Findings after release 1.0
+=============================
+
+The finding below came from a probe of release 1.0 with the bench's input
+format, and changed the RTL of the window's arbitration. The change was
+reviewed as the others, by working the failing input and the bound of the
+byte buffer through the specification (section 4.4) and the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - One frame of 820 random bytes with five 6-byte copies at 400, 424, 448, 472 and 496 from 282, 272, 271, 270 and 269. Each copy gives a new repeat offset that grows as x moves on, so lane 0 kept reading lines 17 and 18 and the line writer was refused bank 2 for more than 80 positions. The byte buffer filled with lines 26 to 33, B0 waited for byte 544, and the block hung with ``in_tready`` low until reset. The claim that the repeat lane holds a bank for at most 32 positions holds only for a constant offset.
+     - serious
+     - A writer four or more lines behind line(x) is urgent and takes its bank from the repeat lane, which is dropped and counted in DROPPED. The lag at B0 is then at most four lines, and the buffer keeps room for the beat of byte x+16 (specification 4.2, 4.4). The model raises an error past a lag of four.
+     - ``writer`` (eight frames, the held bank in each of the eight banks; on the earlier arbitration the run stops at the watchdog after 68 beats); RTL assertions on the writer's grant and its lag
