@@ -38,7 +38,10 @@ is the DRC check's count (the router's check found one marker, run
 record). J1's and K1's slack is from the routed
 database, extracted by the ECO stage before its repair, their DRC column the
 router's count after the detailed route, their area from global route, and
-their overflow cleared at the 11th and 14th extra pass. Hold is the
+their overflow cleared at the 11th and 14th extra pass. K2 ran the
+global-route step of commit f31cbb7 on the tree database of commit eaa26ee;
+its slack is from the end of that step, and its overflow cleared at the
+11th extra pass. Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -75,6 +78,7 @@ G1    Clean build, ECO buffering           fd14cb2   sign-off            +5.1   
 H1    Clean build, leaf split, slew round  8f9e729   sign-off, release   +3.8       0          0     0         0      8,680      Clean-checkout build of commit 8f9e729
 J1    Clean build of 1.0's flow, host 3    29d8b98   ECO route           -88.7      -3,336     0     0         0      8,692      Clean build of 29d8b98 and its correlation study
 K1    Clean build, fitted wire model       6360de7   ECO route           -112.9     -4,080     2     0         0      8,719      Clean build of 6360de7
+K2    Setup rounds at global route         f31cbb7   global route        +6.5       0          -     0         -      -          Setup rounds at global route, trial
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.
