@@ -17,7 +17,7 @@ its commit.
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | 3bba541 (stages built from 8f9e729) | H1 | First sign-off: SIGNOFF PASS in `func` and `shift`, release run passed, hand-off views read back |
-| 1.1 | not cut | | Base flow to close before detailed routing (open, see Status) |
+| 1.1 | not cut | M1 (not signed off) | Urgent line writer; setup rounds at global route (open, see Status) |
 
 ## Targets and results
 
@@ -26,9 +26,10 @@ by one `make signoff` with no step run by hand (2 h 42 min), gave SIGNOFF
 PASS in both modes (`func`, `shift`) once the pending list was cleared in
 commit 3bba541, which changes no stage input (runs/h1_clean_build.rst).
 `signoff run --release` on the same build also passed. The flow on main has
-changed since (from commit 5222185) and has not signed off: its first clean
-build, run K1, stood at -86.4 ps of setup after the ECO stage's routes
-(Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
+changed since (from commit 5222185), and so has the RTL (commit fa0c375),
+and neither has signed off: the latest build, run M1, met setup at sign-off
+and missed hold, clock slew, port-register skew, routing, DRC and the die
+area (Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
 is the sign-off tool, and its verdict is the only sign-off. runs/signoff.csv
 holds run H1's figures, and runs/index.rst lists every run with a record for
 each.
@@ -38,7 +39,7 @@ each.
 | Throughput, positions per cycle | at least 1.0 | 1.0 |
 | Match latency, cycles | at most 16 | 16 (RTL and final netlist) |
 | Bank latency, request register to lane data | at most 4, equal in all banks | 3 in each of the eight banks |
-| Cells, planned about 50,000 | at most 100,000 | 60,989 synthesised, 67,780 placed |
+| Cells, planned about 50,000 | at most 75,000 synthesised (1.5 times the plan) | 60,989 synthesised, 67,780 placed |
 | Setup slack, SS, 1.0 GHz | 0 ps | +3.8 ps |
 | Hold slack, FF | 0 ps | +6.2 ps |
 | Port-register skew from the mean clock arrival | at most 50 ps | 40.2 ps SS, 34.0 TT, 35.0 FF |
@@ -62,65 +63,55 @@ macros are estimates.
 ## Status
 
 Closed: the specification, interface, reference model and self-checking
-bench (100% of lines, 99.63% of branches, 30 of 30 mutants caught); the RTL,
-frozen at commit c0e0ea1; constraints for `func` and `shift`; the flow from
-synthesis to GDS; sign-off of run H1 and the release run on its build; the
-project's own checks on run H1; `make handoff` on run H1's final database.
+bench (100% of lines, 99.6% of branches, 30 of 30 mutants caught, 29 by the
+top-level bench alone, in CI on commit 295207f); the RTL, frozen at commit
+c0e0ea1 and changed since only by the urgent line writer below; constraints
+for `func` and `shift`; the flow from synthesis to GDS; sign-off of run H1
+and the release run on its build; `make handoff` on run H1's final database.
 
-Release 1.0's closure rests on the ECO stage after detailed routing, and a
-clean build of the same flow on another host does not close. Run J1, a clean
-build of commit 29d8b98 on this host, synthesised 61,009 cells (run H1:
-60,989), read setup -15.5 ps at the end of global route and -88.7 ps on its
-routed extraction, and stopped in the ECO stage at DRT-1231
-(runs/j1_clean_build.rst). Its correlation study (`make correlation`,
-runs/j1_correlation.txt) put the gap in the data path: the upper layers
-extract 8 to 34% more capacitance per um than the platform's layer values,
-and the router lays 2.4 times the global route's vias on wide nets, while
-wire length agrees within 1.5% and the clock parts cancel. The flow now
-estimates with the fitted capacitance (flow/wire_rc.tcl), repairs setup at
-global route to a 20 ps margin, and retries the ECO route after DRT-1231 on
-every pin named (commits 5222185 and 6360de7).
+The line writer could be starved by a repeat lane whose offset follows the
+position, and the block then hung with `in_tready` low (review W1). From
+commit fa0c375 a writer four lines behind takes its bank from the repeat
+lane, which is dropped and counted in DROPPED (specification 4.2 and 4.4).
+The bench's `writer` case fails on the earlier arbitration at its watchdog
+after 68 beats and passes on the current RTL.
 
-Run K1, a clean build of commit 6360de7 on the same host, shows what that
-bought (runs/k1_clean_build.rst, runs/k1_correlation.txt). The routed
-database before the ECO stage read -112.9 ps against -91.9 ps estimated at
-the end of global route, 21.0 ps apart (run J1: 73.2 ps), and the routed
-capacitance of the 200 worst paths' nets equals the estimate's (0.99; run
-J1: 1.09). The wide nets' vias are still left (21.8 ps per endpoint on nets
-of 16 sinks and more). The ECO stage then routed clean but left -86.4 ps
-after its routes (run H1: -64.6 ps), and the build was stopped in that
-stage's slew round, so run K1 has no sign-off.
+Global route now ends in up to three setup rounds on the final incremental
+routes (commit f31cbb7, run K2), since each repair's legalisation and route
+had moved the estimate by up to 131 ps. Run M1 (runs/m1_clean_build.rst), a
+build of commit fa0c375 to the tree and of f31cbb7 from global route on,
+ended global route at -1.3 ps, and its routed database before the ECO stage
+read -6.0 ps: 4.7 ps apart (run K1: 21.0 ps, run J1: 73.2 ps). After the
+ECO stage sign-off read +6.3 ps of setup at SS, with no slew pin over the
+limit, and ended with SIGNOFF FAIL on the items below. The project's own
+checks passed on run M1's final database.
 
-Open:
-- Release 1.1 is not cut. The base flow does not yet close before detailed
-  routing. In run K1 the repair at global route reached -18.0 ps on its
-  estimate, and the legalisation and incremental route that follow each
-  repair moved the figure to -91.9 ps. Replayed step by step on run K1's
-  tree database, the same sequence moved it by 4 to 57 ps from one
-  incremental route to the next, so the global-route estimate is not yet
-  stable enough to close against. Which nets carry that shift was not
-  measured.
-- The paths from `u_ingress.f0_pos` into `u_hash.f1_row` are the worst routed
-  figures of run K1: the launch register is clocked 60 to 80 ps after the
-  capture registers, and the position fans out through BUFx10 trees of 71
-  and 77 loads.
-- Global route still needs 11 to 14 extra passes to clear its overflow, and
-  detailed route peaks at 37 to 38 GB (runs J1 and K1). The correlation ties neither to detours
-  (routed length within 1.5% of the guides), so the floorplan was not
-  changed for it.
+Open (signoff/pending holds each with its figure):
+- Release 1.1 is not cut, and the flow on main has not signed off since
+  release 1.0 (run H1).
+- Hold at FF: -4.1 ps on two write-data pins of window bank 3 (run M1).
+- Clock slew 78.8 ps at TT against 60 ps, and port-register skew 78.9 ps at
+  SS against 50 ps, on the row-table buffer's clock leaves (run M1).
+- Eight M4 end-of-line markers left by the ECO stage's second route, two of
+  them M4.S.2 faults at DRC, and the slew round's result discarded because
+  of them (run M1).
+- The die is 263.898 um wide against the frozen 263.79 um (43,891.5 against
+  43,874 um2), because the floorplan script sizes the core from the
+  synthesised area. The outline has to be set from the frozen figures.
+- The hash's paths from `u_ingress.f0_pos` into `u_hash.f1_row` set the worst
+  slack of every repair at global route (runs K1, K2, M1), and the register
+  clock arrivals spread from 367 to 534 ps at SS (run K2).
+- Global route needed 21 extra passes in run M1 (runs J1 and K1: 11 and 14),
+  and detailed route peaks at 37 GB.
 - The integration notes and the specification's clock and physical sections
-  quote run E13's database. `make figures` now measures them on a final
-  database, but no 1.1 release database exists to measure. It has run only
-  on a tree database with placement parasitics, and its sign-off step only
-  on a report built by hand in the format of sign-off's report, not yet on a
-  real one.
-- Hold at FF (+6.2 ps in run H1) leaves about the 4 to 6 ps by which flat
-  timing of a top with several instances can read worse than the block
-  alone, and the clock-slew margin at TT is 2.2 ps.
+  still quote run E13's database. `make figures` ran on run M1's final
+  database, which is not a release database, so they were not rewritten.
+  Its allowances there: hold at FF less 6 ps for flat timing -10.1 ps, clock
+  slew at TT -18.8 ps, IR drop 0.75 and 0.56 points left on VDD and VSS.
 
 ## Reproducibility
 
-Runs J1 and K1 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
+Runs J1, K1, K2 and M1 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
 clock) with Yosys 0.69+post (git sha1 v0.69), OpenROAD 26Q2, `signoff` 1.6d
 and the ORFS installation in `$FLOW_HOME`, which records no commit. Thread
 counts are pinned by stage, since the placer's and the router's results
