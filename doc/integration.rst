@@ -324,9 +324,9 @@ First edge that samples ``rst_n`` low       ``in_tready``, ``cfg_ack``, ``seq_tv
                                             A transfer completed at that edge on any port is void.
 While ``rst_n`` is low                      The four signals above stay low.
 First edge that samples ``rst_n`` high      The register port takes a request, acknowledged at the next edge.
-End of the row-table clear                  ``in_tready`` rises, at least 128 cycles after reset, and
-                                            STATUS.READY reads 1. The next beat starts a new frame at stream
-                                            position 0.
+End of the row-table clear                  STATUS.READY reads 1, and ``in_tready`` rises two cycles later, at
+                                            least 128 cycles after reset. The next beat starts a new frame at
+                                            stream position 0.
 ==========================================  ===================================================================
 
 The input stream must wait for ``in_tready`` or for STATUS.READY rather than

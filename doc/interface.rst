@@ -56,8 +56,8 @@ including one with ``in_tlast``. The bytes of that beat beyond its
 breaks these rules gives undefined output for its frame and the next.
 
 ``in_tready`` stays low for at least 128 cycles after reset, while the row table
-is cleared. Afterwards it is low while fewer than two of the byte buffer's 16
-beat slots are free, and for at most three cycles after slots free.
+is cleared. Afterwards it is low while all 16 beat slots of the byte buffer
+are full, and for at most three cycles after slots free.
 
 3. Output streams
 =================
@@ -91,11 +91,12 @@ at each frame start and carry across blocks.
 -----------------
 
 Literal bytes fill ``lit_tdata`` from byte 0, with ``lit_tkeep`` a run of ones
-from bit 0. Only the beat with ``lit_tlast``, which ends a block, may be short,
-and it has ``lit_tkeep`` = 0 when the block has no literal after its last full
-beat. Each block therefore gives exactly one beat with ``lit_tlast``. The two
-streams are independent: neither waits for the other beyond the block's
-output FIFO space.
+from bit 0. Only the beat with ``lit_tlast``, which ends a block, may be short.
+A beat that the block's last position fills carries ``lit_tlast`` itself.
+Otherwise the beat with ``lit_tlast`` holds the literals after the last full
+beat, and has ``lit_tkeep`` = 0 when there are none. Each block therefore gives
+exactly one beat with ``lit_tlast``. The two streams are independent: neither
+waits for the other beyond the block's output FIFO space.
 
 3.3 Ordering
 ------------
@@ -115,8 +116,10 @@ A request is taken at every edge that samples ``cfg_req`` high, with
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` sampled at the same edge. It is
 answered at the next edge by ``cfg_ack`` high for one cycle, with
 ``cfg_rdata``, which holds the register's value before that edge for a read and
-for a write alike. A request may be taken at every edge. Unmapped
-addresses read as 0, ignore writes and are acknowledged.
+for a write alike. A write takes effect at the edge that acknowledges it. A
+request may be taken at every edge. Addresses that section 4.2 does not list,
+including those that are not a multiple of 4, are unmapped. They read as 0,
+ignore writes and are acknowledged.
 
 A request sampled at an edge at which ``rst_n`` is low is void and gets no
 acknowledge. If ``rst_n`` is low at the edge that would acknowledge it, the
@@ -129,25 +132,27 @@ registers return to their reset values.
 The registers are listed below. Addresses are byte addresses, and every
 register is 32 bits wide.
 
-=======  ==========  ====  ===========  =====================================================
+=======  ==========  ====  ===========  =====================================================================
 Addr     Name        Type  Reset        Contents
-=======  ==========  ====  ===========  =====================================================
+=======  ==========  ====  ===========  =====================================================================
 0x00     ID          RO    0x534D010L   bits 3:0 are LANES
 0x04     CONTROL     RW    0x0000000F   bits 3:0 WINDOW_LOG; other bits read 0
 0x08     STATUS      RO    0            bit 0 READY (row table clear), bit 1 IDLE
 0x10     POSITIONS   RW    0            positions that left B5
-0x14     LITERALS    RW    0            literal bytes sent to the literal FIFO
+0x14     LITERALS    RW    0            literal bytes that left B5, including those that wait in the packer
 0x18     MATCHES     RW    0            sequence records with a match
 0x1C     DROPPED     RW    0            lanes refused by bank arbitration
 0x20     FRAMES      RW    0            records with FRAME_END
-=======  ==========  ====  ===========  =====================================================
+=======  ==========  ====  ===========  =====================================================================
 
 WINDOW_LOG limits the offsets of a frame to 2^WINDOW_LOG for values below 15,
-and to 32,752 otherwise. A write takes effect for each frame whose first
-position enters F0 after the acknowledging edge. A frame already started keeps
-the value it started with. A frame whose first beat is accepted before the write
-may still be waiting for F0, so software writes CONTROL while STATUS.IDLE is 1
-and before the first beat of the frame that is to use the new value.
+and to 32,752 otherwise. Blocks stay 32,768 bytes whatever its value, so the
+frame header must declare a window of at least 32 KiB, or the frame's size if
+that is smaller. A write takes effect for each frame whose first position
+enters F0 after the acknowledging edge. A frame already started keeps the value
+it started with. A frame whose first beat is accepted before the write may
+still be waiting for F0, so software writes CONTROL while STATUS.IDLE is 1 and
+before the first beat of the frame that is to use the new value.
 
 IDLE is 1 when no position is in the pipeline, the byte buffer holds no
 position that is waiting for issue, and both output FIFOs are empty. Literal
@@ -162,10 +167,11 @@ lost. A read returns the value before the edge that acknowledges it.
 
 Reset is the only reset of the block's single clock domain. At the first edge
 that samples ``rst_n`` low, ``in_tready``, ``cfg_ack``, ``seq_tvalid`` and
-``lit_tvalid`` fall. A transfer completed at that edge on any port is void: an
-input beat is discarded, and a record or literal beat belongs to an abandoned
-frame. The receiver discards the incomplete frame that a reset cuts off. The
-register values return to their reset values.
+``lit_tvalid`` fall. One such edge is a full reset. A transfer completed at
+that edge on any port is void: an input beat is discarded, and a record or
+literal beat belongs to an abandoned frame. The receiver discards the
+incomplete frame that a reset cuts off. The register values return to their
+reset values.
 
 After ``rst_n`` rises, the register port takes requests from the first edge that
 samples it high. ``in_tready`` rises once the row table is clear, and the next
