@@ -348,6 +348,7 @@ module sandperch_mf_tb;
   int          feed_mode     = FEED_STEADY;
   int          feed_line     = 0;
   int          feed_gap      = 0;
+  int          idle_wait     = IDLE_CYCLES;
   int          beat_in_frame = 0;
   int          command_state = 0;
 
@@ -356,7 +357,13 @@ module sandperch_mf_tb;
   int          seq_hold   = 0;
   int          lit_hold   = 0;
 
-  // latency per bank
+  // match latency from the completing beat
+  int          complete_worst       = -1;
+  int          complete_start_worst = -1;
+  int          complete_inner_worst = -1;
+  int          complete_samples     = 0;
+
+  // match latency from the beat of byte x+16, per bank
   int          latency_worst = -1;
   int          bank_worst    [8];
   int          bank_samples  [8];
@@ -615,7 +622,7 @@ module sandperch_mf_tb;
         return 1'b1;
       end
       FEED_IDLE:
-        return beat_in_frame == 1 || beat_in_frame == 2 || idle_count >= IDLE_CYCLES;
+        return beat_in_frame == 1 || beat_in_frame == 2 || idle_count >= idle_wait;
       default:
         return 1'b1;
     endcase
@@ -910,11 +917,17 @@ module sandperch_mf_tb;
     int          beat;
     int          latency;
     int          bank;
+    int          last_byte;
+    int          complete_beat;
 
-    record         = 0;
-    literal_cursor = 0;
-    literal_byte   = 0;
-    latency_worst  = -1;
+    record               = 0;
+    literal_cursor       = 0;
+    literal_byte         = 0;
+    latency_worst        = -1;
+    complete_worst       = -1;
+    complete_start_worst = -1;
+    complete_inner_worst = -1;
+    complete_samples     = 0;
     for (int b = 0; b < 8; b++) begin
       bank_worst[b]   = -1;
       bank_samples[b] = 0;
@@ -974,6 +987,26 @@ module sandperch_mf_tb;
           if (!verify(position + match_len <= frame_length[frame])) begin
             report($sformatf("decode: record %0d match runs past the end of frame %0d", record, frame));
             return;
+          end
+
+          // Latency from the completing beat, the one that carries the
+          // first byte that differs. A match that ends at the frame's or the
+          // block's last byte needs no byte after it.
+          if (match_len <= 16) begin
+            last_byte = position + match_len;
+            if (last_byte >= frame_length[frame] || block_bytes + lit_len + match_len == BLOCK_BYTES)
+              last_byte--;
+            complete_beat = frame_first_beat[frame] + (last_byte >> 3);
+            if (complete_beat < beats_accepted && got_record_edge[record] >= 0) begin
+              latency = got_record_edge[record] - accept_edge[complete_beat];
+              complete_samples++;
+              if (latency > complete_worst)
+                complete_worst = latency;
+              if (last_byte < 24 && latency > complete_start_worst)
+                complete_start_worst = latency;
+              if (last_byte >= 24 && latency > complete_inner_worst)
+                complete_inner_worst = latency;
+            end
           end
 
           // latency from the beat that carries byte x+16
@@ -1126,7 +1159,11 @@ module sandperch_mf_tb;
       if (bank_worst[b] > worst)
         worst = bank_worst[b];
     end
-    $display("FIGURE match_latency_cycles %0d", latency_worst);
+    $display("match latency from the completing beat: %0d matches, worst %0d, in a frame's first three beats %0d, later %0d",
+             complete_samples, complete_worst, complete_start_worst, complete_inner_worst);
+    $display("match latency from the beat of byte x+16: worst %0d", latency_worst);
+    $display("FIGURE match_latency_cycles %0d", complete_worst);
+    $display("FIGURE match_latency_x16_cycles %0d", latency_worst);
     $display("FIGURE bank_latency_spread_cycles %0d", worst - best);
   endtask
 
@@ -1318,6 +1355,8 @@ module sandperch_mf_tb;
       test_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 0;
+    if (!$value$plusargs("idle_cycles=%d", idle_wait))
+      idle_wait = IDLE_CYCLES;
     random_state = 32'h2545F491 ^ (32'h9E3779B9 * (32'(seed) + 1));
     if (random_state == 0)
       random_state = 32'h2545F491;

@@ -474,30 +474,42 @@ module netlist_latency_tb #(
     feeding = 1'b0;
   endtask
 
-  // Match latency of every match of up to 16 bytes, from the edge that took
-  // the beat with byte x+16 to the first edge that samples its record
-  task automatic match_latency(output int worst, output int samples);
+  // Match latency of every match of up to 16 bytes, to the first edge that
+  // samples its record: from the edge that took the completing beat, which
+  // carries the first byte that differs, and from the edge that took the
+  // beat with byte x+16. A match whose record ends its block ends at the
+  // block's or the frame's last byte and needs no byte after it.
+  task automatic match_latency(output int worst, output int worst_x16, output int samples);
     logic [63:0] data;
     int          frame;
     int          position;
     int          start;
+    int          last_byte;
     int          beat;
     int          latency;
 
-    worst    = -1;
-    samples  = 0;
+    worst     = -1;
+    worst_x16 = -1;
+    samples   = 0;
     frame    = 0;
     position = 0;
     for (int r = 0; r < got_records && r < record_count; r++) begin
       data  = records[r];
       start = position + int'(data[15:0]);
       if (data[31:16] != 0 && data[31:16] <= 16) begin
-        beat = frame_first_beat[frame] + (start + 16) / 8;
+        last_byte = start + int'(data[31:16]) - int'(data[48]);
+        beat      = frame_first_beat[frame] + last_byte / 8;
         if (beat < beats_accepted && record_edge[r] >= 0) begin
           latency = record_edge[r] - accept_edge[beat];
           samples++;
           if (latency > worst)
             worst = latency;
+        end
+        beat = frame_first_beat[frame] + (start + 16) / 8;
+        if (beat < beats_accepted && record_edge[r] >= 0) begin
+          latency = record_edge[r] - accept_edge[beat];
+          if (latency > worst_x16)
+            worst_x16 = latency;
         end
       end
       position = start + int'(data[31:16]);
@@ -510,6 +522,7 @@ module netlist_latency_tb #(
 
   initial begin
     int  worst;
+    int  worst_x16;
     int  samples;
     int  fastest;
     int  slowest;
@@ -529,7 +542,7 @@ module netlist_latency_tb #(
     run_case(1'b1);
     $display("case latency: %0d beats in, %0d records and %0d literal beats out, %0d mismatches",
              beats_accepted, got_records, got_literals, errors);
-    match_latency(worst, samples);
+    match_latency(worst, worst_x16, samples);
 
     // Bank latency on the workload case, one probe per bank
     load_case("workload", 1'b0);
@@ -561,10 +574,13 @@ module netlist_latency_tb #(
       pass = 1'b0;
     if (decode_errors > 0)
       $display("%0d bank reads without a request in the bank request register", decode_errors);
-    $display("match latency: worst %0d cycles over %0d matches, limit %0d", worst, samples, MATCH_LIMIT);
+    $display("match latency from the completing beat: worst %0d cycles over %0d matches, limit %0d", worst, samples,
+             MATCH_LIMIT);
+    $display("match latency from the beat of byte x+16: worst %0d cycles", worst_x16);
     $display("bank latency: %0d to %0d cycles, limit %0d, spread %0d, limit 0", fastest, slowest, BANK_LIMIT,
              slowest - fastest);
     $display("FIGURE match_latency_cycles %0d", worst);
+    $display("FIGURE match_latency_x16_cycles %0d", worst_x16);
     $display("FIGURE bank_latency_cycles %0d", slowest);
     $display("FIGURE bank_latency_spread_cycles %0d", slowest - fastest);
     $display("NETLIST_LATENCY %s", pass ? "PASS" : "FAIL");
