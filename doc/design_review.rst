@@ -272,10 +272,12 @@ vertical tracks over the row-table row were worked through without one.
 5. Findings after release 1.0
 =============================
 
-The finding below came from a probe of release 1.0 with the bench's input
-format, and changed the RTL of the window's arbitration. The change was
-reviewed as the others, by working the failing input and the bound of the
-byte buffer through the specification (section 4.4) and the model.
+The findings below came after release 1.0. W1 came from a probe with the
+bench's input format and changed the RTL of the window's arbitration. The
+change was reviewed as the others, by working the failing input and the bound
+of the byte buffer through the specification (section 4.4) and the model. W2
+came from reading the latency measure against the requirements, and changed
+the measure, not the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +293,8 @@ byte buffer through the specification (section 4.4) and the model.
      - serious
      - A writer four or more lines behind line(x) is urgent and takes its bank from the repeat lane, which is dropped and counted in DROPPED. The lag at B0 is then at most four lines, and the buffer keeps room for the beat of byte x+16 (specification 4.2, 4.4). The model raises an error past a lag of four.
      - ``writer`` (eight frames, the held bank in each of the eight banks; on the earlier arbitration the run stops at the watchdog after 68 beats); RTL assertions on the writer's grant and its lag
+   * - W2
+     - A frame whose match at position 7 ends within beat 1 (its first differing byte among bytes 8 to 15), with beats 0, 1 and 2 accepted back to back: the match is complete with beat 1, and its record is sampled 17 cycles later. With the source pausing after beat 1 the record waits for beat 2, without bound. The latency had been counted from the beat of byte x+16, which the requirements do not name.
+     - serious
+     - None in the RTL. B0 issues x only with byte x+16 present, because every lane compares 17 bytes, and issuing earlier would need lengths decided on partial bytes. The bench, the netlist latency check and the sign-off figure count from the completing beat, and the miss is listed (specification 3.3).
+     - ``latency`` (17 cycles in a frame's first three beats, 135 later, where the idle feed waits 48 cycles before each beat); ``make netlist-latency``

@@ -163,8 +163,8 @@ B5      Parse, repeat offsets, sequence record into the sequence FIFO, literal b
 
 Stage F4 of the architecture plan (hit selection) is merged into B0, and the
 plan's B2 (bank address registers beside the banks) is removed, so the request
-crossbar meets the macro setup directly. Both changes serve the match latency
-of section 3.3.
+crossbar meets the macro setup directly. Both changes serve the latency from
+the beat of byte x+16 (section 3.3).
 
 3.2 Bank latency
 ----------------
@@ -177,11 +177,30 @@ same registers. The limit is 4 cycles, equal for all banks.
 3.3 Match latency
 -----------------
 
-The match latency counts from the edge that accepts the beat carrying byte
-x+16 of a match at x (or the frame's last byte), taken as edge 0, to the first
-edge that samples the match's sequence record valid on ``seq_tdata``. It holds
-with the outputs always ready and the block otherwise idle, which means that
-every position made issuable by an earlier beat has left B0. The limit is 16.
+The match latency of a match of up to 16 bytes at x counts from the edge that
+accepts its completing beat, taken as edge 0, to the first edge that samples
+the match's sequence record valid on ``seq_tdata``. The completing beat carries
+the first byte that differs, byte x+L for a match of L bytes, or the frame's or
+the block's last byte for a match that ends there. The limit is 16 cycles with
+the outputs always ready and the block otherwise idle. The block does not meet
+it.
+
+B0 issues position x only when byte x+16 (or the frame's last byte) is in the
+byte buffer (section 3.4), whatever the length of the match, because every lane
+compares 17 bytes. The pipeline therefore fixes the latency from the beat that
+carries byte x+16, derived below, and every cycle that passes between the
+completing beat and that beat adds to the match latency. At a frame start with
+beats 0, 1 and 2 accepted back to back, a match at position 7 whose first
+differing byte is in beat 1 has its record sampled 17 cycles after beat 1.
+While the source pauses after the completing beat the record waits for the
+beat of byte x+16, so the match latency has no bound. Meeting the limit would
+need B0 to issue a position before byte x+16 is present and the lanes to
+decide their lengths on the bytes present, which this pipeline does not do.
+
+From the edge that accepts the beat carrying byte x+16 (or the frame's last
+byte), taken as edge 0, the record is sampled at edge 16 at the latest. With
+the block otherwise idle, every position made issuable by an earlier beat has
+left B0.
 
 Mid-frame, the accepting beat releases at most 8 positions that can start a
 match. Their front half is done, because their hash bytes arrived with an
@@ -192,8 +211,8 @@ At a frame start the front half has not run, and the first two beats release no
 position at B0. With beats 0, 1 and 2 accepted back to back at edges 0, 1 and 2,
 position 0 leaves F0 at edge 1 and position 7 at edge 8. Position 7 leaves B0
 at edge 12 and B5 at edge 17, and its record is sampled at edge 18, that is,
-16 cycles after beat 2. This is the worst case, and it needs all ten stages to
-stay ten: one more stage anywhere breaks the limit.
+16 cycles after beat 2. This is the worst case from the beat of byte x+16, and
+one more stage anywhere would raise it above 16.
 
 At a frame end the last beat releases up to 24 positions. Only the first 8 can
 start a match, so the mid-frame count holds.

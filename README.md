@@ -37,7 +37,7 @@ each.
 | Target | Limit | Run H1 (8f9e729) |
 |---|---|---|
 | Throughput, positions per cycle | at least 1.0 | 1.0 |
-| Match latency, cycles | at most 16 | 16 (RTL and final netlist) |
+| Match latency, completing beat to record, cycles | at most 16 | not met (current RTL, bench case `latency`): 135, of which 17 in a frame's first three beats sent back to back; no bound while the source pauses. 16 from the beat of byte x+16 |
 | Bank latency, request register to lane data | at most 4, equal in all banks | 3 in each of the eight banks |
 | Cells, planned about 50,000 | at most 75,000 synthesised (1.5 times the plan) | 60,989 synthesised, 67,780 placed |
 | Setup slack, SS, 1.0 GHz | 0 ps | +3.8 ps |
@@ -86,7 +86,24 @@ ECO stage sign-off read +6.3 ps of setup at SS, with no slew pin over the
 limit, and ended with SIGNOFF FAIL on the items below. The project's own
 checks passed on run M1's final database.
 
+The match latency misses its limit. The hand-off sheet counts it from the
+input beat that completes the match, the one with the first byte that
+differs, and the block issues a position only once byte x+16 is present
+(specification 3.3). A match at frame position 7 that ends within beat 1 gets
+its record 17 cycles after beat 1 with beats 0, 1 and 2 back to back, and
+while the source pauses after the completing beat the record waits for the
+beat of byte x+16. The bench's `latency` case, whose source waits for 48 idle
+cycles before each beat after a frame's third, measures 135 cycles over 244
+matches (87 at 24 idle cycles, 231 at 96 and 839 at 400, by its
+`+idle_cycles` option). The bench, `make netlist-latency` and the sign-off
+figure `bench_match_latency_cycles` count from the completing beat. The
+figure from the beat of byte x+16 stays 16 cycles, as the separate figure
+`bench_match_latency_x16_cycles`.
+
 Open (signoff/pending holds each with its figure):
+- The match latency from the completing beat: 135 cycles in the bench's
+  `latency` case against 16, with no bound while the source pauses. Meeting
+  it needs an issue stage that does not wait for byte x+16.
 - Release 1.1 is not cut, and the flow on main has not signed off since
   release 1.0 (run H1).
 - Hold at FF: -4.1 ps on two write-data pins of window bank 3 (run M1).
