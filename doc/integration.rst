@@ -49,27 +49,35 @@ records.
 The latency limits are upper bounds that hold while no output stalls. The bank
 latency counts from the bank request register to the read data in a lane's
 data register, and it must be at most 4 cycles and equal in all eight banks.
-The match latency counts from the edge that accepts the beat carrying byte x+16
-of a match at x to the edge that samples its sequence record (specification,
-section 3.3), and it must be at most 16 cycles.
+The match latency of a match of up to 16 bytes counts from the edge that
+accepts its completing beat, the one that carries the first byte that differs,
+to the edge that samples its sequence record, with the block otherwise idle
+(specification, section 3.3). It must be at most 16 cycles, and the block
+misses it. The block issues a position only when byte x+16 is present, so the
+record also waits for the beat that carries byte x+16, and a source that pauses
+after the completing beat delays the record by its pause. Counted from the beat
+of byte x+16, the latency is at most 16 cycles.
 
 Both were measured by ``make netlist-latency`` in a zero-delay Verilator
-simulation of the final netlist, with cell models written from the kit's
-typical Liberty files, the project's SRAM models and no timing annotation. The
-case ``latency`` sends 1,807 beats in 151 frames with the outputs always ready
-and compares the 395 sequence records and 1,497 literal beats with the
-reference model. A second case, ``workload``, sends 4,608 beats of the
-sustained workload. The results of run E13 are listed below, and run F3's
-final netlist gave the same cycles.
+simulation of a netlist written from the database, with cell models written
+from the kit's typical Liberty files, the project's SRAM models and no timing
+annotation. The case ``latency`` sends 1,807 beats in 151 frames with the
+outputs always ready and compares the 395 sequence records and 1,497 literal
+beats with the reference model. Its source sends the second and third beat of
+a frame at once, and every other beat only after 48 idle cycles. A second case,
+``workload``, sends 4,608 beats of the sustained workload. The results below
+come from the placed database of run M2 (a build of commit 5bc0664, whose RTL
+is that of run M1), since the check ran there first.
 
-======================  ============================================  ======
-Figure                  Result                                        Limit
-======================  ============================================  ======
-Match latency           16 cycles at worst, over 244 matches          16
-Bank latency            3 cycles in each bank (line register at 2)    4
-Spread between banks    0 cycles (1,772 to 2,260 lane reads a bank)   0
-Output mismatches       0                                             0
-======================  ============================================  ======
+======================================  ============================================  ======
+Figure                                  Result                                        Limit
+======================================  ============================================  ======
+Match latency from the completing beat  135 cycles at worst, over 244 matches         16
+Match latency from the beat of x+16     16 cycles at worst                            none
+Bank latency                            3 cycles in each bank (line register at 2)    4
+Spread between banks                    0 cycles (1,772 to 2,260 lane reads a bank)   0
+Output mismatches                       0                                             0
+======================================  ============================================  ======
 
 2. Outline and pins
 ===================
