@@ -838,7 +838,7 @@ def check_intent(name, stream, result, dropped_hits, dropped_repeats):
         if not any(low <= position <= high for position in dropped_repeats):
             raise CheckError(f"{name}: repeat lane not dropped from {low} to {high}")
 
-    # Position 7 of a frame gives the longest match latency, so every bank needs one
+    # Position 7 of a frame gives the longest latency from the beat of byte x+16, so every bank needs one
     frame_starts = set()
     position = 0
     opened = False
