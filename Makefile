@@ -93,11 +93,12 @@ $(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)
 
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 
-# Global placement runs at one thread. At 8 threads the step wrote another
-# placement on each run from the same inputs (run F2); two runs at one thread
-# wrote byte-identical databases (run F3's record), at about 11 minutes
-# against 7. The pin placement's own global placement is pinned the same way,
-# although its repeatability was not measured.
+# Global placement runs at one thread, at about 11 minutes against 7. At 8
+# threads the step wrote another placement on each run from the same inputs
+# (run F2), and two runs at one thread agreed (run F3), but six runs at one
+# thread wrote six different databases in run M2's record, so the step does
+# not repeat at either count. The pin placement's own global placement is
+# pinned the same way, although its repeatability was not measured.
 PLACE_CORES ?= 1
 
 $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_4_floorplan_pdn.odb $(STAMPS)/scan.sha

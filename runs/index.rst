@@ -42,7 +42,9 @@ their overflow cleared at the 11th and 14th extra pass. K2 ran the
 global-route step of commit f31cbb7 on the tree database of commit eaa26ee;
 its slack is from the end of that step, and its overflow cleared at the
 11th extra pass. M1's figures are sign-off's (hold is the count at FF, DRC
-the DRC check's count); its overflow cleared at the 21st extra pass. Hold is the
+the DRC check's count); its overflow cleared at the 21st extra pass. M2's
+slack is the tree step's own, on placement parasitics, and its overflow is
+the total left after the 30th extra pass, where global route stopped. Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -81,6 +83,7 @@ J1    Clean build of 1.0's flow, host 3    29d8b98   ECO route           -88.7  
 K1    Clean build, fitted wire model       6360de7   ECO route           -112.9     -4,080     2     0         0      8,719      Clean build of 6360de7
 K2    Setup rounds at global route         f31cbb7   global route        +6.5       0          -     0         -      -          Setup rounds at global route, trial
 M1    Urgent writer, setup rounds          f31cbb7   sign-off            +6.3       0          2     0         2      -          Build of fa0c375 and f31cbb7
+M2    Clean build of main                  5bc0664   global route        -14.6      -71.6      -     4         -      -          Build of 5bc0664, stopped at global route
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.

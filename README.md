@@ -64,7 +64,7 @@ macros are estimates.
 
 Closed: the specification, interface, reference model and self-checking
 bench (100% of lines, 99.6% of branches, 30 of 30 mutants caught, 29 by the
-top-level bench alone, in CI on commit 295207f); the RTL, frozen at commit
+top-level bench alone, in CI on commit b56baab); the RTL, frozen at commit
 c0e0ea1 and changed since only by the urgent line writer below; constraints
 for `func` and `shift`; the flow from synthesis to GDS; sign-off of run H1
 and the release run on its build; `make handoff` on run H1's final database.
@@ -100,6 +100,13 @@ figure `bench_match_latency_cycles` count from the completing beat. The
 figure from the beat of byte x+16 stays 16 cycles, as the separate figure
 `bench_match_latency_x16_cycles`.
 
+Run M2 (runs/m2_global_route.rst), a clean build of commit 5bc0664 with
+run M1's stage inputs, stopped in global route with a total overflow of 4
+left after 30 extra passes (GRT-0116), on a placement that differed from run
+M1's. `make signoff` on main therefore does not reach the GDS on
+every draw of the placement. The netlist latency check ran on run M2's
+placed database.
+
 Open (signoff/pending holds each with its figure):
 - The match latency from the completing beat: 135 cycles in the bench's
   `latency` case against 16, with no bound while the source pauses. Meeting
@@ -119,7 +126,9 @@ Open (signoff/pending holds each with its figure):
   slack of every repair at global route (runs K1, K2, M1), and the register
   clock arrivals spread from 367 to 534 ps at SS (run K2).
 - Global route needed 21 extra passes in run M1 (runs J1 and K1: 11 and 14),
-  and detailed route peaks at 37 GB.
+  and did not clear in 30 in run M2. Detailed route peaks at 37 GB.
+- Global placement does not repeat from the same inputs (run M2), so no
+  build repeats an earlier run from placement on.
 - The integration notes and the specification's clock and physical sections
   still quote run E13's database. `make figures` ran on run M1's final
   database, which is not a release database, so they were not rewritten.
@@ -128,7 +137,7 @@ Open (signoff/pending holds each with its figure):
 
 ## Reproducibility
 
-Runs J1, K1, K2 and M1 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
+Runs J1, K1, K2, M1 and M2 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
 clock) with Yosys 0.69+post (git sha1 v0.69), OpenROAD 26Q2, `signoff` 1.6d
 and the ORFS installation in `$FLOW_HOME`, which records no commit. Thread
 counts are pinned by stage, since the placer's and the router's results
@@ -138,7 +147,10 @@ at `PLACE_CORES` (1); detailed route and both ECO route sessions at
 `ROUTE_CORES` (14); the threshold-voltage round at `VT_CORES` (4); the
 correlation and figures reports at 4. Run H1's host and tool versions were
 not recorded. Its synthesis gave 20 cells fewer than runs J1 and K1 from the
-same RTL.
+same RTL. Pinned threads do not make global placement repeat: six runs of
+that step from the same inputs, at one thread, wrote six different databases
+(run M2), so a build from a clean checkout draws a new placement and does not
+repeat the figures of an earlier run from there on.
 
 ## Use
 
