@@ -337,18 +337,17 @@ line(x) of the next position to issue at B0 and Lw two cycles ago, which covers
 B0's current bytes, the writer and the lines that B2 takes for lanes.
 ``in_tready`` is high when the next beat's slot is free.
 
-While the repeat offset stays the same, the repeat lane holds any one bank for
-at most 32 consecutive positions, so the writer falls behind line(x) by at most
-three lines. A repeat offset that changes with every match can follow x and
-hold the writer's bank for good. The writer's bank is therefore taken from the
-repeat lane once line(x) - Lw reaches 4, which bounds the lag at B0 to four
-lines. The buffer then holds at most Lw two cycles ago up to line(x) + 1, which
-is seven lines, so the beat that carries byte x+16 always has a free slot and
-B0 never waits for the writer. With seven lines behind, the buffer would be
-full of unwritten lines and no position could issue, so the bound must stay
-below that. The repeat lane loses at most one position in 16 to the writer, and
-a chained match that loses its repeat lane closes at the bytes already
-verified.
+Repeat offsets that change from match to match can follow x and hold the
+writer's bank for good, and an offset that then stays the same can keep the
+writer at that lag, with lane 0 dropped once a line. The writer's bank is
+therefore taken from the repeat lane once line(x) - Lw reaches 4, which bounds
+the lag at B0 to four lines. The buffer then holds at most Lw two cycles ago up
+to line(x) + 1, which is seven lines, so the beat that carries byte x+16 always
+has a free slot and B0 never waits for the writer. With seven lines behind, the
+buffer would be full of unwritten lines and no position could issue, so the
+bound must stay below that. The repeat lane loses at most one position in 16 to
+the writer, and a chained match that loses its repeat lane closes at the bytes
+already verified.
 
 5. Emitter
 ==========
