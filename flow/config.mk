@@ -50,11 +50,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan, macros, pins and power
 # =============================================================================
 
+# The outline was fixed at RTL freeze from 52% utilization at 1.6:1: a core
+# of 600 rows by 4,805 sites and a margin of eight rows on each side. It is
+# given here, so that a netlist that differs from the freeze's cannot change
+# it. The utilization stays as the floorplan check's target.
+export DIE_AREA                = 0 0 263.79 166.32
+export CORE_AREA               = 2.16 2.16 261.63 164.16
 export CORE_TARGET_UTILIZATION = 52
-export CORE_TARGET_ASPECT      = 1.6
-export CORE_MARGIN_UM          = 2.16
 
-export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export IO_CONSTRAINTS      = $(FLOW_SCRIPTS)/pins.tcl

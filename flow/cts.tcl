@@ -453,10 +453,14 @@ dict for {macro_name state} $macro_state {
 # in run G1, and its routed wire gave 11 of them 85.8 ps of clock slew at TT
 # against 60 ps. A tighter diameter (20 um) or a cluster size of 8 still left
 # a 73 um leaf on the same clock. Here each leaf that clocks only registers
-# and whose sinks spread over leaf_split_trigger um (half perimeter; no other
-# leaf of run G1 went over 55 um) is cut at the widest gap along its longer
-# side, again until every part is within leaf_split_spread um, the
-# clustering's diameter in CTS_ARGS; the
+# and whose sinks spread over leaf_split_trigger um (half perimeter) is cut
+# at the widest gap along its longer side, again until every part is within
+# leaf_split_spread um, the clustering's diameter in CTS_ARGS. The trigger
+# was 60 um, and run M1 still missed the clock slew limit at TT on 8 pins of
+# the row table's f3_row registers (78.8 ps). Run M2's tree, of the same
+# RTL, held 16 leaves of the row-table buffer's gated clock with 12
+# registers each over 33 to 41 um, which that trigger passed over, so leaves
+# are now cut from 35 um. The
 # part nearest the leaf buffer keeps it, and each other part gets a copy of
 # that buffer, driven from the same net, at the part's centroid. The copy
 # sits one buffer below the same net, as the leaf buffer does, so its sinks'
@@ -464,7 +468,7 @@ dict for {macro_name state} $macro_state {
 # database: sink slew 50.0 to 44.2 ps at SS on the placement estimate, the
 # moved sinks at 430.0 ps within the leaf's 419.6 to 430.8 ps).
 
-set leaf_split_trigger 60.0
+set leaf_split_trigger 35.0
 set leaf_split_spread 30.0
 
 proc leaf_spread {points} {

@@ -292,9 +292,36 @@ repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# Macro inputs are repaired to 10 ps more hold margin, given as hold
+# uncertainty on the macros' clock pins for this repair alone. The repair
+# times the nets that it changes on their placement estimate, and in run M1
+# the write data of bank 3, repaired to the 5 ps margin, read -4.1 ps once
+# routed. The constraints' own hold uncertainty is 8 ps.
+set macro_hold_extra 10
+set macro_clock_pins {}
+set clocked_macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lappend macro_clock_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    incr pins
+  }
+  if {$pins > 0} { incr clocked_macros }
+}
+if {$clocked_macros != 20} {
+  error "eco.tcl: found $clocked_macros macros with a clock pin, expected 20"
+}
+set_clock_uncertainty -hold [expr {8 + $macro_hold_extra}] $macro_clock_pins
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+unset_clock_uncertainty -hold $macro_clock_pins
 
 # 5. Cells whose footprint the repair left alone stay where they are; new and
 # resized cells are legalised around them. Port registers stand FIRM at their

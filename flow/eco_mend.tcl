@@ -25,7 +25,7 @@ set first $::env(REPORTS_DIR)/eco_route_1.rpt
 set second $::env(REPORTS_DIR)/eco_route_2.rpt
 set third $::env(REPORTS_DIR)/eco_route_3.rpt
 set fourth $::env(REPORTS_DIR)/eco_route_4.rpt
-file delete -force $second $third $fourth
+file delete -force {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_\[234\]*.rpt]
 
 # Passes of the second route, and the neighbourhood of each marker: cells
 # in the marker's rows within 1.0 um, and in the rows above and below within
@@ -114,8 +114,27 @@ proc mend_markers {block markers report passes same_gap other_gap} {
   return [eco_route_retry $block $report $passes 4 1.0]
 }
 
-set markers [mend_markers $block $markers $second $mend_route_passes \
-               $mend_same_row_gap $mend_other_row_gap]
+# A mend that leaves markers is repeated with the neighbourhood doubled, at
+# most three times. In run M1 one mend took the route from 8 markers to 4,
+# end-of-line spacing on M4 between two nets at one spot, and the router's
+# later passes did not move the kept wires around them. Each report is
+# written beside the first (eco_route_2.rpt, eco_route_2_2.rpt, ...).
+set mend_rounds 3
+
+proc mend_rounds {block markers report passes same_gap other_gap rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set name [expr {$round == 1 ? $report : "[file rootname $report]_$round.rpt"}]
+    set markers [mend_markers $block $markers $name $passes $same_gap $other_gap]
+    puts "eco_mend.tcl: mend $round left [llength $markers] markers"
+    if {[llength $markers] == 0} break
+    set same_gap [expr {2.0 * $same_gap}]
+    set other_gap [expr {2.0 * $other_gap}]
+  }
+  return $markers
+}
+
+set markers [mend_rounds $block $markers $second $mend_route_passes \
+               $mend_same_row_gap $mend_other_row_gap $mend_rounds]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -196,8 +215,8 @@ if {$over > 0} {
   set destroyed [eco_destroy_wires $block $changed_nets]
   puts "eco_mend.tcl: [llength $changed_nets] changed nets to route again ($destroyed wires removed)"
   set markers [eco_route_retry $block $third $mend_route_passes 4 1.0]
-  set markers [mend_markers $block $markers $fourth $mend_route_passes \
-                 $mend_same_row_gap $mend_other_row_gap]
+  set markers [mend_rounds $block $markers $fourth $mend_route_passes \
+                 $mend_same_row_gap $mend_other_row_gap $mend_rounds]
 
   filler_placement $::env(FILL_CELLS)
   global_connect

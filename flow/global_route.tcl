@@ -2,13 +2,19 @@
 # global_route.tcl : routing capacity by layer
 # =============================================================================
 # M2 carries most pin access and M1 to M4 are blocked over the macros, so the
-# lower layers keep more of their tracks back for the detailed router.
+# lower layers keep more of their tracks back for the detailed router. Over
+# the macros M6 is the only horizontal layer, and no pin is on it. In run M2,
+# 232 of the 245 places that still overflowed after five extra passes lay
+# over banks 1 to 3, and the route stopped at the 30th with 4 left, over
+# row-table macros. On run M2's tree database, M6 at 10% cleared the overflow
+# at the 12th extra pass. (A region adjustment over the macros alone gave M5
+# a negative reduction of 375% and overflowed ten times as much.)
 
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 
 # Layer capacitance as the routed extraction gives it
