@@ -277,7 +277,8 @@ bench's input format and changed the RTL of the window's arbitration. The
 change was reviewed as the others, by working the failing input and the bound
 of the byte buffer through the specification (section 4.4) and the model. W2
 came from reading the latency measure against the requirements, and changed
-the measure, not the RTL.
+the measure, not the RTL. W3 to W7 came from the logs and databases of runs M1
+and M2 and changed the flow alone.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,28 @@ the measure, not the RTL.
      - serious
      - None in the RTL. B0 issues x only with byte x+16 present, because every lane compares 17 bytes, and issuing earlier would need lengths decided on partial bytes. The bench, the netlist latency check and the sign-off figure count from the completing beat, and the miss is listed (specification 3.3).
      - ``latency`` (17 cycles in a frame's first three beats, 135 later, where the idle feed waits 48 cycles before each beat); ``make netlist-latency``
+   * - W3
+     - The floorplan sized the core from the synthesised cell area at 52%, so a netlist that differed from the freeze's widened the die: run M1's was 263.898 um wide against the frozen 263.79 um (43,891.5 against 43,874 um2).
+     - serious
+     - The flow settings give the frozen die and core outright (``DIE_AREA``, ``CORE_AREA``), and the sizing script is removed. The utilization stays as the floorplan check's target.
+     - run M3: die 263.79 x 166.32 um, core 42,034.1 um2; ``make check-floorplan``
+   * - W4
+     - Run M2's first global route stopped after 30 extra passes with an overflow of 4 (GRT-0116). After five passes, 232 of its 245 overflowing places lay over banks 1 to 3, where M1 to M4 are obstructed and M6 is the only horizontal layer, and the last ones over row-table macros.
+     - serious
+     - M6 keeps back 10% of its tracks instead of 20% (no pin is on M6), and the extra passes are bounded at 60. On run M2's tree database the first global route then cleared at the 12th pass, against the 19th with 20% kept back. A region adjustment over the macros alone gave M5 a reduction of -375% in the router's resource table and was not used.
+     - runs M2 (probe on its tree database) and M3: overflow cleared at the 12th extra pass
+   * - W5
+     - Run M1 read 78.8 ps of clock slew at TT against 60 ps on 8 pins of the row table's ``f3_row`` registers. In run M2's tree, 16 leaves of the row-table buffer's gated clock held 12 registers each over 33 to 41 um, which the 60 um trigger of the leaf cut (L17) passed over.
+     - serious
+     - The leaf cut starts at 35 um. Run M3's tree step cut 14 leaves and added 15 leaf buffers.
+     - run M3 at the tree step; its sign-off had not been read when this row was written
+   * - W6
+     - The ECO stage repairs hold on the placement estimate of the nets that it changes. In run M1 the write data of bank 3, repaired to the 5 ps margin, read -4.1 ps at FF once routed.
+     - serious
+     - During the ECO stage's hold repair alone, the macros' clock pins carry 10 ps more hold uncertainty, so macro inputs are repaired to 15 ps. The run's SDC is unchanged.
+     - run M3: the repair started at -23.4 ps on ``u_window.g_bank[3].u_bank.u_macro/wd_in[82]`` with the extra uncertainty and inserted 15 buffers, and the stage's extraction after its routes still read -11.5 ps on ``wd_in[25]``, so the finding stays open. Bank 3's clock stood 38.0 ps after its fan-in registers at the tree step.
+   * - W7
+     - The ECO stage's second route can end with markers that its later passes do not clear: in run M1 one mend went from 8 markers to 4, end-of-line spacing on M4 between two nets, which stood as two M4.S.2 faults at DRC, and the slew round's changes were discarded because its own route left markers.
+     - serious
+     - A mend that leaves markers is repeated with its neighbourhood doubled, up to three times, in both of the stage's mends (flow/eco_mend.tcl).
+     - run M3: the first mend took 12 markers to 1, an M3 spacing marker between ``rdata[5]`` of bank 3 and bank 2's top edge, which the wider mends left, so the finding stays open

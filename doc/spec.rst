@@ -425,7 +425,7 @@ parasitics) is moved to an earlier net of the tree, and each move is measured
 and taken back if it comes out worse. From the third round the buffer stands
 three quarters of the way from the tap to the macro, driven by a second buffer
 at the tap, so that no tree net carries the long wire. A leaf that clocks
-only registers and whose sinks spread over 60 um (half perimeter) is then cut
+only registers and whose sinks spread over 35 um (half perimeter) is then cut
 at its widest gaps into parts of at most 30 um, the clustering's diameter;
 each part away from the leaf buffer gets a copy of that buffer, driven from
 the same net, at its centroid. The threshold-voltage round of the ECO stage
@@ -527,7 +527,8 @@ um2, and the synthesis of run F2 gave 7,251.4 um2 of cells, so the core needs
 162.1 um, is rounded to pairs of 0.27 um rows, which gives 162.00 um (600 rows)
 and puts VSS on both outer rails. The width is rounded to the 0.054 um site,
 which gives 259.47 um. A margin of 2.16 um (eight rows) on each side makes the
-die 263.79 x 166.32 um. The die and core sizes are fixed at RTL freeze.
+die 263.79 x 166.32 um. The die and core sizes are fixed at RTL freeze, and
+the flow settings give them outright, so a later netlist cannot change them.
 
 Run E13 holds 69,613 standard cells (fillers, taps and row ends aside) with
 8,828 um2 of area, against 60,989 cells after synthesis. Among them are 7,733

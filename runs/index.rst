@@ -44,7 +44,11 @@ its slack is from the end of that step, and its overflow cleared at the
 11th extra pass. M1's figures are sign-off's (hold is the count at FF, DRC
 the DRC check's count); its overflow cleared at the 21st extra pass. M2's
 slack is the tree step's own, on placement parasitics, and its overflow is
-the total left after the 30th extra pass, where global route stopped. Hold is the
+the total left after the 30th extra pass, where global route stopped. M3's
+slack is the ECO stage's, on its own extraction after the second route and
+its mends (the run was in the stage's slew round when this row was written),
+its DRC column the router's markers left then, and its overflow cleared at
+the 12th extra pass. Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -84,6 +88,7 @@ K1    Clean build, fitted wire model       6360de7   ECO route           -112.9 
 K2    Setup rounds at global route         f31cbb7   global route        +6.5       0          -     0         -      -          Setup rounds at global route, trial
 M1    Urgent writer, setup rounds          f31cbb7   sign-off            +6.3       0          2     0         2      -          Build of fa0c375 and f31cbb7
 M2    Clean build of main                  5bc0664   global route        -14.6      -71.6      -     4         -      -          Build of 5bc0664, stopped at global route
+M3    Frozen outline, flow fixes           ff52d92   ECO, second route   -4.1       -4.1       1     0         1      -          Clean build of ff52d92
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.

@@ -17,7 +17,7 @@ its commit.
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | 3bba541 (stages built from 8f9e729) | H1 | First sign-off: SIGNOFF PASS in `func` and `shift`, release run passed, hand-off views read back |
-| 1.1 | not cut | M1 (not signed off) | Urgent line writer; setup rounds at global route (open, see Status) |
+| 1.1 | not cut | M3 (not signed off) | Urgent line writer; setup rounds at global route; frozen outline in the flow settings (open, see Status) |
 
 ## Targets and results
 
@@ -27,9 +27,11 @@ PASS in both modes (`func`, `shift`) once the pending list was cleared in
 commit 3bba541, which changes no stage input (runs/h1_clean_build.rst).
 `signoff run --release` on the same build also passed. The flow on main has
 changed since (from commit 5222185), and so has the RTL (commit fa0c375),
-and neither has signed off: the latest build, run M1, met setup at sign-off
-and missed hold, clock slew, port-register skew, routing, DRC and the die
-area (Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
+and neither has signed off: run M1 met setup at sign-off and missed hold,
+clock slew, port-register skew, routing, DRC and the die area, and the
+latest build, run M3 of commit ff52d92, had reached the ECO stage's slew
+round with hold and one router marker open when this README was written
+(Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
 is the sign-off tool, and its verdict is the only sign-off. runs/signoff.csv
 holds run H1's figures, and runs/index.rst lists every run with a record for
 each.
@@ -103,9 +105,22 @@ figure from the beat of byte x+16 stays 16 cycles, as the separate figure
 Run M2 (runs/m2_global_route.rst), a clean build of commit 5bc0664 with
 run M1's stage inputs, stopped in global route with a total overflow of 4
 left after 30 extra passes (GRT-0116), on a placement that differed from run
-M1's. `make signoff` on main therefore does not reach the GDS on
-every draw of the placement. The netlist latency check ran on run M2's
-placed database.
+M1's. The netlist latency check ran on run M2's placed database.
+
+Commit ff52d92 mends five of those misses in the flow: the die and core are
+set from the frozen outline, M6 keeps back 10% of its tracks at global route
+(232 of run M2's 245 overflowing places after five passes lay over banks,
+where M6 is the only horizontal layer) with up to 60 extra passes, register
+clock leaves are cut from 35 um, the ECO stage repairs hold at macro inputs
+to 10 ps more margin, and its marker mend is repeated with a wider
+neighbourhood. Run M3 (runs/m3_clean_build.rst), a clean checkout of
+ff52d92 built by one `make signoff`, took the frozen die (263.79 x 166.32
+um), cleared global route's overflow at the 12th extra pass and ended it at
++9.0 ps of setup, and routed to zero violations. After the ECO stage's
+second route its own extraction read setup -4.1 ps and hold -11.5 ps at FF
+on bank 3's write data, with one M3 spacing marker at bank 2's top edge
+that three mends left. The run was in the stage's slew round when this
+README was written, so sign-off has not read it.
 
 Open (signoff/pending holds each with its figure):
 - The match latency from the completing beat: 135 cycles in the bench's
@@ -113,20 +128,25 @@ Open (signoff/pending holds each with its figure):
   it needs an issue stage that does not wait for byte x+16.
 - Release 1.1 is not cut, and the flow on main has not signed off since
   release 1.0 (run H1).
-- Hold at FF: -4.1 ps on two write-data pins of window bank 3 (run M1).
+- Hold at FF on window bank 3's write data: -4.1 ps at sign-off in run M1,
+  -11.5 ps on the ECO stage's extraction in run M3. The tree step leaves
+  bank 3's clock 38.0 ps after its fan-in registers (run M3).
 - Clock slew 78.8 ps at TT against 60 ps, and port-register skew 78.9 ps at
-  SS against 50 ps, on the row-table buffer's clock leaves (run M1).
-- Eight M4 end-of-line markers left by the ECO stage's second route, two of
-  them M4.S.2 faults at DRC, and the slew round's result discarded because
-  of them (run M1).
-- The die is 263.898 um wide against the frozen 263.79 um (43,891.5 against
-  43,874 um2), because the floorplan script sizes the core from the
-  synthesised area. The outline has to be set from the frozen figures.
+  SS against 50 ps, on the row-table buffer's clock leaves (run M1). Run M3,
+  with leaves cut from 35 um, has not been read by sign-off.
+- Router markers left by the ECO stage's mends: four M4 end-of-line markers
+  and two M4.S.2 faults in run M1; one M3 spacing marker at bank 2's top
+  edge in run M3, the kind of run G1's, which a wider neighbourhood does
+  not clear.
+- The frozen outline is in the flow settings from commit ff52d92 and run M3
+  took it, but no build with it has been read by sign-off yet (run M1: die
+  263.898 um wide, 43,891.5 against 43,874 um2).
 - The hash's paths from `u_ingress.f0_pos` into `u_hash.f1_row` set the worst
   slack of every repair at global route (runs K1, K2, M1), and the register
   clock arrivals spread from 367 to 534 ps at SS (run K2).
-- Global route needed 21 extra passes in run M1 (runs J1 and K1: 11 and 14),
-  and did not clear in 30 in run M2. Detailed route peaks at 37 GB.
+- Global route needed 21 extra passes in run M1 (runs J1 and K1: 11 and 14)
+  and did not clear in 30 in run M2; with M6 at 10% it cleared at the 12th
+  in run M3. Detailed route peaks at 37 GB.
 - Global placement does not repeat from the same inputs (run M2), so no
   build repeats an earlier run from placement on.
 - The integration notes and the specification's clock and physical sections
@@ -137,7 +157,7 @@ Open (signoff/pending holds each with its figure):
 
 ## Reproducibility
 
-Runs J1, K1, K2, M1 and M2 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
+Runs J1, K1, K2, M1, M2 and M3 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
 clock) with Yosys 0.69+post (git sha1 v0.69), OpenROAD 26Q2, `signoff` 1.6d
 and the ORFS installation in `$FLOW_HOME`, which records no commit. Thread
 counts are pinned by stage, since the placer's and the router's results
