@@ -313,7 +313,7 @@ and M2 and changed the flow alone.
      - Run M1 read 78.8 ps of clock slew at TT against 60 ps on 8 pins of the row table's ``f3_row`` registers. In run M2's tree, 16 leaves of the row-table buffer's gated clock held 12 registers each over 33 to 41 um, which the 60 um trigger of the leaf cut (L17) passed over.
      - serious
      - The leaf cut starts at 35 um. Run M3's tree step cut 14 leaves and added 15 leaf buffers.
-     - run M3 at the tree step; its sign-off had not been read when this row was written
+     - run M3 at the tree step; the run stopped before sign-off
    * - W6
      - The ECO stage repairs hold on the placement estimate of the nets that it changes. In run M1 the write data of bank 3, repaired to the 5 ps margin, read -4.1 ps at FF once routed.
      - serious

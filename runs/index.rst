@@ -46,7 +46,7 @@ the DRC check's count); its overflow cleared at the 21st extra pass. M2's
 slack is the tree step's own, on placement parasitics, and its overflow is
 the total left after the 30th extra pass, where global route stopped. M3's
 slack is the ECO stage's, on its own extraction after the second route and
-its mends (the run was in the stage's slew round when this row was written),
+its mends (the run stopped in the stage's slew round),
 its DRC column the router's markers left then, and its overflow cleared at
 the 12th extra pass. Hold is the
 count of hold violations at the fast corner. Area is

@@ -21,8 +21,8 @@ M1's and run M2's misses:
 * the ECO stage's mend of router markers is repeated with a wider
   neighbourhood, up to three times.
 
-The record was written while the run was in the ECO stage's slew round.
-Sign-off had not run by then, so no figure below is sign-off's.
+The run reached the ECO stage's slew round and no further, so no figure
+below is sign-off's.
 
 1. Floorplan to global route
 ============================
@@ -89,7 +89,11 @@ the neighbourhood doubled, left the same one:
 
 The hold miss is on ``u_window.g_bank[3].u_bank.u_macro/wd_in[25]``
 (-11.5 ps at FF), the setup miss on ``u_hash.f1_row[0][37]`` (-4.1 ps at
-SS). The stage's slew round then started on 19 pins over 300 ps.
+SS). The stage's slew round then buffered the 4 nets behind 19 pins over
+300 ps. Its route left two markers (M3 spacing and an M2 short), and its
+mends were running when this record was written. The run is stopped there
+with the session, so it has no sign-off, and its threshold-voltage round,
+final step and GDS were not built.
 
 3. Diagnosis
 ============

@@ -29,9 +29,8 @@ commit 3bba541, which changes no stage input (runs/h1_clean_build.rst).
 changed since (from commit 5222185), and so has the RTL (commit fa0c375),
 and neither has signed off: run M1 met setup at sign-off and missed hold,
 clock slew, port-register skew, routing, DRC and the die area, and the
-latest build, run M3 of commit ff52d92, had reached the ECO stage's slew
-round with hold and one router marker open when this README was written
-(Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
+latest build, run M3 of commit ff52d92, stopped in the ECO stage's slew
+round with hold and one router marker open and has no sign-off (Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
 is the sign-off tool, and its verdict is the only sign-off. runs/signoff.csv
 holds run H1's figures, and runs/index.rst lists every run with a record for
 each.
@@ -119,8 +118,8 @@ um), cleared global route's overflow at the 12th extra pass and ended it at
 +9.0 ps of setup, and routed to zero violations. After the ECO stage's
 second route its own extraction read setup -4.1 ps and hold -11.5 ps at FF
 on bank 3's write data, with one M3 spacing marker at bank 2's top edge
-that three mends left. The run was in the stage's slew round when this
-README was written, so sign-off has not read it.
+that three mends left. The run stopped in the stage's slew round with the
+session, so it has no sign-off.
 
 Open (signoff/pending holds each with its figure):
 - The match latency from the completing beat: 135 cycles in the bench's
