@@ -174,11 +174,15 @@ report-layout:
 
 FINAL_DB := $(RESULTS)/6_final.odb
 
+# Sign-off runs alone at the end of the build, so its checks take the
+# router's thread count rather than the flow's.
+SIGNOFF_CORES ?= $(ROUTE_CORES)
+
 .PHONY: signoff own-checks
 
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record || status=1; \
+	$(SIGNOFF) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_DB=$(FINAL_DB) GATE_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory figures || status=1; \

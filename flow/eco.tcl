@@ -15,7 +15,8 @@
 #      buffer each net whose loads are still over the target;
 #   4. repair slew and load with scan_en free, setup in function, then hold
 #      with scan_en free, as after the tree, so that the chains' shift paths
-#      keep their margin;
+#      keep their margin, with more margin at the macros' inputs and the
+#      changed nets estimated on the least resistive signal layer;
 #   5. legalise the new and resized cells, with every other cell locked
 #      (threshold-voltage swaps keep their place: eco_lib.tcl);
 #   6. drop the wires of each net whose pins changed or moved, take the
@@ -293,35 +294,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
-# Macro inputs are repaired to 10 ps more hold margin, given as hold
-# uncertainty on the macros' clock pins for this repair alone. The repair
-# times the nets that it changes on their placement estimate, and in run M1
-# the write data of bank 3, repaired to the 5 ps margin, read -4.1 ps once
-# routed. The constraints' own hold uncertainty is 8 ps.
+# Hold, with scan_en free and 10 ps more margin at the macros' inputs, on
+# the lowest-resistance wire estimate for the nets that the repair changes
+# (eco_repair_hold in eco_lib.tcl). In run M1 the write data of bank 3,
+# repaired to the 5 ps margin, read -4.1 ps once routed.
 set macro_hold_extra 10
-set macro_clock_pins {}
-set clocked_macros 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pins 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    lappend macro_clock_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
-    incr pins
-  }
-  if {$pins > 0} { incr clocked_macros }
-}
-if {$clocked_macros != 20} {
-  error "eco.tcl: found $clocked_macros macros with a clock pin, expected 20"
-}
-set_clock_uncertainty -hold [expr {8 + $macro_hold_extra}] $macro_clock_pins
-
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-set_case_analysis 0 [get_ports scan_en]
-
-unset_clock_uncertainty -hold $macro_clock_pins
+eco_repair_hold $block $eco_hold_margin $macro_hold_extra
 
 # 5. Cells whose footprint the repair left alone stay where they are; new and
 # resized cells are legalised around them. Port registers stand FIRM at their

@@ -499,3 +499,124 @@ proc eco_time {label spef} {
           $label [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
           [sta::max_slew_violation_count]]
 }
+
+# =============================================================================
+# Hold repair
+# =============================================================================
+
+# The macros' clock pins, as the timer names them. The floorplan has 20
+# clocked macros (12 row-table, 8 window banks); any other count stops the
+# stage.
+proc eco_macro_clock_pins {block} {
+  set pins {}
+  set clocked 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set n 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+      incr n
+    }
+    if {$n > 0} { incr clocked }
+  }
+  if {$clocked != 20} {
+    error "eco: found $clocked macros with a clock pin, expected 20"
+  }
+  return $pins
+}
+
+# Hold repair on the loaded parasitics to margin ps, with scan_en free so
+# that the chains' shift paths keep their margin, and with macro_extra ps
+# more at the macros' inputs, given as hold uncertainty on their clock pins
+# for the repair alone (the constraints' own hold uncertainty is 8 ps).
+#
+# The repair estimates each net that it makes or splits by placement. The
+# platform's signal wire (32 ohm/um) has more resistance than the layers
+# that long routed nets take (M4 to M7, 12 to 20 ohm/um), so a split net
+# reads more delay on the estimate than once routed, and the repair stops
+# short. In run M3 it took bank 3's write data to 15 ps on the estimate,
+# and the extraction after the stage's routes read -11.5 ps there (run M1:
+# 5 ps on the estimate, -4.1 ps at sign-off). During the repair the new
+# and changed nets are therefore estimated on M6, the least resistive
+# signal layer, so that no new net counts on more wire delay than a routed
+# wire of its length gives. Nets that the repair leaves alone keep their
+# extraction. The signal wire of the session (LAYER_PARASITICS_FILE or the
+# platform's, as load.tcl reads it) is set again afterwards.
+proc eco_repair_hold {block margin macro_extra} {
+  set pins [eco_macro_clock_pins $block]
+  set_clock_uncertainty -hold [expr {8 + $macro_extra}] $pins
+  set_wire_rc -signal -layer M6
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  unset_clock_uncertainty -hold $pins
+}
+
+# =============================================================================
+# Keep-outs at macro edges
+# =============================================================================
+# A router marker between a net and the obstruction of a macro, at the
+# macro's top or bottom edge, that a mend has left: runs G1 and M3 each
+# kept one M3 spacing marker between an M3 via landing on the first M2
+# track beyond a bank's edge and the bank's M3 obstruction (13 nm apart in
+# run M3, against 18 nm), through every later pass and every fresh route of
+# the same nets. For the following routes the marker's layer gets an
+# obstruction along the whole edge, from the edge to two pitches of the
+# layer (plus 1 nm) past the marker's far side: the landing that the router
+# kept choosing then lies inside it, and the next one out stands a pitch
+# less 1 nm beyond it, clear of the spacing. Markers at a left or right
+# edge, where the macros' pins are, get none. Each keep-out is made once for
+# a macro, edge and layer (keys, a dict that the caller keeps); returns the
+# new obstructions.
+proc eco_edge_keepouts {block markers keys_name} {
+  upvar $keys_name keys
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set tol [expr {round(0.05 * $dbu)}]
+  set made {}
+  foreach m $markers {
+    lassign $m type layer_name x1 y1 x2 y2 srcs
+    set macro NULL
+    foreach src $srcs {
+      if {![regexp {^inst:(.*)$} $src -> name]} continue
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { set macro $inst }
+    }
+    if {$macro eq "NULL"} continue
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco: marker layer $layer_name is not in the technology"
+    }
+    set reach [expr {2 * [$layer getPitch] + max(1, round(0.001 * $dbu))}]
+    set box [$macro getBBox]
+    set my1 [$box yMin]
+    set my2 [$box yMax]
+    set by1 [expr {round($y1 * $dbu)}]
+    set by2 [expr {round($y2 * $dbu)}]
+    if {$by1 >= $my2 - $tol} {
+      set side top
+      set rect [list [$box xMin] $my2 [$box xMax] [expr {$by2 + $reach}]]
+    } elseif {$by2 <= $my1 + $tol} {
+      set side bottom
+      set rect [list [$box xMin] [expr {$by1 - $reach}] [$box xMax] $my1]
+    } else {
+      continue
+    }
+    set key "[$macro getName] $side $layer_name"
+    if {[dict exists $keys $key]} continue
+    dict set keys $key 1
+    lassign $rect rx1 ry1 rx2 ry2
+    lappend made [odb::dbObstruction_create $block $layer $rx1 $ry1 $rx2 $ry2]
+    puts [format "eco: keep-out on %s at the %s edge of %s, (%.3f, %.3f) - (%.3f, %.3f) um" \
+            $layer_name $side [$macro getName] [expr {double($rx1) / $dbu}] [expr {double($ry1) / $dbu}] \
+            [expr {double($rx2) / $dbu}] [expr {double($ry2) / $dbu}]]
+  }
+  return $made
+}

@@ -9,10 +9,11 @@
 # a kept wire that blocks a changed net can move. Then it fills, connects
 # the supplies, writes 5_route.odb and 5_route.sdc, which the final step
 # reads, and extracts and times the result. If a load is still over the
-# slew target on that extraction, the nets over it are buffered as in
-# eco.tcl, the new buffers legalised with every other cell held, the changed
-# nets routed (eco_route_3.rpt) and mended as above (eco_route_4.rpt), and,
-# if no router marker is left, the database written and extracted again.
+# slew target on that extraction, or hold fails at FF, the nets over the
+# target are buffered as in eco.tcl and hold is repaired as there, the new
+# cells legalised with every other cell held, the changed nets routed
+# (eco_route_3.rpt) and mended as above (eco_route_4.rpt), and, if no
+# router marker is left, the database written and extracted again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -115,20 +116,37 @@ proc mend_markers {block markers report passes same_gap other_gap} {
 }
 
 # A mend that leaves markers is repeated with the neighbourhood doubled, at
-# most three times. In run M1 one mend took the route from 8 markers to 4,
+# most four times. In run M1 one mend took the route from 8 markers to 4,
 # end-of-line spacing on M4 between two nets at one spot, and the router's
-# later passes did not move the kept wires around them. Each report is
+# later passes did not move the kept wires around them. From the second
+# mend on, a marker left at a macro's top or bottom edge gets a keep-out
+# along that edge (eco_edge_keepouts in eco_lib.tcl); a kept wire of
+# another net that the keep-out then meets is named at a marker of the
+# next route and routed again by the next mend. The keep-outs stand only
+# for these routes and are taken out before the database is written, so
+# the final database holds no obstruction of the flow's own. Each report is
 # written beside the first (eco_route_2.rpt, eco_route_2_2.rpt, ...).
-set mend_rounds 3
+set mend_rounds 4
 
 proc mend_rounds {block markers report passes same_gap other_gap rounds} {
+  set keys [dict create]
+  set keepouts {}
   for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+      lappend keepouts {*}[eco_edge_keepouts $block $markers keys]
+    }
     set name [expr {$round == 1 ? $report : "[file rootname $report]_$round.rpt"}]
     set markers [mend_markers $block $markers $name $passes $same_gap $other_gap]
     puts "eco_mend.tcl: mend $round left [llength $markers] markers"
     if {[llength $markers] == 0} break
     set same_gap [expr {2.0 * $same_gap}]
     set other_gap [expr {2.0 * $other_gap}]
+  }
+  foreach obs $keepouts {
+    odb::dbObstruction_destroy $obs
+  }
+  if {[llength $keepouts] > 0} {
+    puts "eco_mend.tcl: [llength $keepouts] keep-outs at macro edges taken out"
   }
   return $markers
 }
@@ -153,7 +171,7 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 
 # =============================================================================
-# Slew after the second route
+# Slew and hold after the second route
 # =============================================================================
 # eco.tcl buffers the nets over the target on the first route's extraction,
 # but the nets that it routes again can come out longer. In run G1 the loads
@@ -162,22 +180,41 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 # start of the threshold-voltage round, 0.344 ns at FF at sign-off), and no
 # later step buffers a net. So the nets over the target on this session's
 # extraction are buffered here, at SS and FF with scan_en free, as eco.tcl
-# does, and routed again. Each buffer takes, of the spots that bring its
-# loads under the target, the one with the least cell cover (eco_lib.tcl). If
-# the route and its mend leave a marker, the database and extraction
-# written above stand, and the round's changes are not written.
+# does. Each buffer takes, of the spots that bring its loads under the
+# target, the one with the least cell cover (eco_lib.tcl).
+#
+# Hold is read on the same extraction, with scan_en free. eco.tcl's repair
+# times the nets that it changes on an estimate, and in run M3 the write
+# data of bank 3, repaired to 15 ps there, read -11.5 ps at FF on this
+# extraction. If hold at FF is under 1 ps, the round repairs it as eco.tcl does
+# (eco_repair_hold in eco_lib.tcl: 5 ps of margin, 10 ps more at the
+# macros' inputs, changed nets estimated on M6), here with every unchanged
+# net on its routed extraction.
+#
+# The new cells are then routed and mended. If the route and its mend leave
+# a marker, the database and extraction written above stand, and the
+# round's changes are not written.
 
 set mend_slew_target 300.0
+set mend_hold_margin 5
+set mend_macro_hold_extra 10
+# The round repairs hold if the worst slack at FF is under 1 ps, a little
+# above zero, since sign-off's extraction may read it a little lower.
+set mend_hold_trigger 1.0
 set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]
 unset_case_analysis [get_ports scan_en]
 set over 0
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   if {[eco_pin_slew $pin $slew_scenes] > $mend_slew_target} { incr over }
 }
+set hold_wns [sta::worst_slack -corner fast -min]
+set hold_failing [sta::endpoint_violation_count min]
 set_case_analysis 0 [get_ports scan_en]
 puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after the second route"
+puts [format "eco_mend.tcl: hold at FF with scan_en free after the second route: WNS %.1f ps, %d endpoints failing" \
+        $hold_wns $hold_failing]
 
-if {$over > 0} {
+if {$over > 0 || $hold_wns < $mend_hold_trigger} {
   remove_fillers
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -189,8 +226,17 @@ if {$over > 0} {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     lappend held [$inst getName]
   }
-  set buffering [eco_buffer_long_nets $block $slew_scenes $mend_slew_target eco_mend 1]
-  puts "eco_mend.tcl: [lindex $buffering 0] nets with loads over $mend_slew_target ps at SS or FF, [lindex $buffering 1] buffered, [lindex $buffering 2] left"
+  if {$over > 0} {
+    set buffering [eco_buffer_long_nets $block $slew_scenes $mend_slew_target eco_mend 1]
+    puts "eco_mend.tcl: [lindex $buffering 0] nets with loads over $mend_slew_target ps at SS or FF, [lindex $buffering 1] buffered, [lindex $buffering 2] left"
+  }
+  if {$hold_wns < $mend_hold_trigger} {
+    eco_repair_hold $block $mend_hold_margin $mend_macro_hold_extra
+    unset_case_analysis [get_ports scan_en]
+    puts [format "eco_mend.tcl: hold at FF after the repair: WNS %.1f ps (changed nets on the M6 estimate)" \
+            [sta::worst_slack -corner fast -min]]
+    set_case_analysis 0 [get_ports scan_en]
+  }
 
   # New buffers are legalised around every other cell, which stays put.
   set locked {}
@@ -221,23 +267,23 @@ if {$over > 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  puts "eco_mend.tcl: [llength $markers] router markers left after the slew round"
+  puts "eco_mend.tcl: [llength $markers] router markers left after the slew and hold round"
 
   if {[llength $markers] > 0} {
-    puts "eco_mend.tcl: the slew round left [llength $markers] router markers, so its changes are not written; the database from the second route stands"
+    puts "eco_mend.tcl: the slew and hold round left [llength $markers] router markers, so its changes are not written; the database from the second route stands"
   } else {
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef_after
-    eco_time "after the slew round" $spef_after
+    eco_time "after the slew and hold round" $spef_after
     unset_case_analysis [get_ports scan_en]
     set over 0
     foreach pin [get_pins -hierarchical * -filter "direction == input"] {
       if {[eco_pin_slew $pin $slew_scenes] > $mend_slew_target} { incr over }
     }
     set_case_analysis 0 [get_ports scan_en]
-    puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after the slew round"
+    puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after the slew and hold round"
     report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
     report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
   }

@@ -24,6 +24,9 @@
 #      time, each kept only if its endpoint gains;
 #   4. slew at the slow, typical and fast corners: drivers of pins over
 #      their limit go to SL, registers among them.
+#   4b. hold at the fast corner: cells on failing hold paths go to R one
+#      at a time, each kept only if its endpoint gains and setup and slew
+#      allow it.
 # A clock cell's swap is undone if it takes the worst hold slack at the fast
 # corner below the hold margin (or lower, where it was already below) or adds
 # a failing hold endpoint, with scan_en free so that the shift paths count.
@@ -596,6 +599,106 @@ foreach item $slew_pins {
   if {$kept} {
     puts [format "eco_vt: slew %.1f ps at %s, driver %s to SL" $slew $pin_name $driver]
   }
+}
+
+# =============================================================================
+# 4b. Hold at the fast corner
+# =============================================================================
+# The ECO stage's hold repairs estimate the nets that they change, and their
+# result is read only once routed and extracted: in run M3 bank 3's write
+# data read -11.5 ps at FF after the second route. For each endpoint under
+# 1 ps of hold slack here (scan_en free), worst first, the data cells of its worst
+# hold path go to R, the slowest threshold voltage, one at a time from the
+# capture back to the launch, until the endpoint reaches the hold margin. A
+# swap stands if the endpoint gains at least 0.2 ps, the worst setup slack
+# through the cell stays at the setup target (or does not fall, where it was
+# below), and the cell's loads stay within the ECO stage's slew target of
+# 300 ps at SS, TT and FF (or do not get worse, where they were over it).
+# Registers, clock gates, macros and the clock network keep their cells. No
+# cell moves and no wire changes, as in the steps above.
+
+puts "eco_vt: step 4b hold"
+# The timer lists a path's pins from the endpoint back, so the cells come
+# capture first.
+proc vt_hold_paths {count} {
+  set found {}
+  foreach pe [find_timing_paths -path_delay min -scenes fast -group_path_count $count \
+                -endpoint_path_count 1 -slack_max 1.0 -sort_by_slack] {
+    set cells {}
+    foreach pin [[$pe path] pins] {
+      if {[sta::is_clock $pin] || [$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      if {$inst eq "NULL"} continue
+      set name [get_full_name $inst]
+      if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
+    }
+    lappend found [list [get_full_name [$pe pin]] $cells]
+  }
+  return $found
+}
+
+proc vt_end_hold {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports $name] }
+  return [get_property $pin slack_min]
+}
+
+proc vt_cell_setup {inst_name} {
+  set worst 1e30
+  foreach pin [vt_output_pins $inst_name] {
+    set s [get_property $pin slack_max]
+    if {$s ne "" && $s < $worst} { set worst $s }
+  }
+  return $worst
+}
+
+proc vt_cell_load_slew {inst_name scenes} {
+  set worst 0.0
+  foreach pin [vt_output_pins $inst_name] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set worst [expr {max($worst, [eco_net_slew $net $scenes])}]
+  }
+  return $worst
+}
+
+set hold_scenes [list [sta::find_scenes slow] [sta::find_scenes typ] [sta::find_scenes fast]]
+set hold_slew_target 300.0
+unset_case_analysis [get_ports scan_en]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set paths [vt_hold_paths 500]
+  if {[llength $paths] == 0} break
+  set gained 0
+  foreach item $paths {
+    lassign $item end_name cells
+    foreach cell $cells {
+      if {[dict exists $sequential $cell]} continue
+      set from [vt_ref $cell]
+      if {[string match fakeram* $from] || [string match fakeregfile* $from]} continue
+      if {[vt_flavour $cell] in {"" R}} continue
+      set to [vt_variant $cell R]
+      if {$to eq ""} continue
+      set slack [vt_end_hold $end_name]
+      if {$slack >= $vt_hold_margin} break
+      set setup_before [vt_cell_setup $cell]
+      set slew_before [vt_cell_load_slew $cell $hold_scenes]
+      replace_cell $cell $to
+      set setup_after [vt_cell_setup $cell]
+      set slew_after [vt_cell_load_slew $cell $hold_scenes]
+      if {[vt_end_hold $end_name] < $slack + 0.2
+          || ($setup_after < $vt_setup_target && $setup_after < $setup_before)
+          || ($slew_after > $hold_slew_target && $slew_after > $slew_before)} {
+        replace_cell $cell $from
+        incr undone
+      } else {
+        incr swaps
+        incr gained
+      }
+    }
+  }
+  puts [format "eco_vt: hold pass %d, %d failing endpoints, %d swaps kept" \
+          $pass [llength $paths] $gained]
+  if {$gained == 0} break
 }
 
 # =============================================================================
