@@ -278,7 +278,7 @@ change was reviewed as the others, by working the failing input and the bound
 of the byte buffer through the specification (section 4.4) and the model. W2
 came from reading the latency measure against the requirements, and changed
 the measure, not the RTL. W3 to W7 came from the logs and databases of runs M1
-and M2 and changed the flow alone.
+to M3, and W8 from run M4; they changed the flow alone.
 
 .. list-table::
    :header-rows: 1
@@ -313,14 +313,19 @@ and M2 and changed the flow alone.
      - Run M1 read 78.8 ps of clock slew at TT against 60 ps on 8 pins of the row table's ``f3_row`` registers. In run M2's tree, 16 leaves of the row-table buffer's gated clock held 12 registers each over 33 to 41 um, which the 60 um trigger of the leaf cut (L17) passed over.
      - serious
      - The leaf cut starts at 35 um. Run M3's tree step cut 14 leaves and added 15 leaf buffers.
-     - run M3 at the tree step; the run stopped before sign-off
+     - run M3 at the tree step. Run M4 at sign-off: port-register skew 42.1 ps at SS; one clock pin over 60 ps at TT, 73.96 ps behind the gated clock of queue entry 8, none on the row-table buffer's leaves (listed)
    * - W6
      - The ECO stage repairs hold on the placement estimate of the nets that it changes. In run M1 the write data of bank 3, repaired to the 5 ps margin, read -4.1 ps at FF once routed.
      - serious
-     - During the ECO stage's hold repair alone, the macros' clock pins carry 10 ps more hold uncertainty, so macro inputs are repaired to 15 ps. The run's SDC is unchanged.
-     - run M3: the repair started at -23.4 ps on ``u_window.g_bank[3].u_bank.u_macro/wd_in[82]`` with the extra uncertainty and inserted 15 buffers, and the stage's extraction after its routes still read -11.5 ps on ``wd_in[25]``, so the finding stays open. Bank 3's clock stood 38.0 ps after its fan-in registers at the tree step.
+     - During the ECO stage's hold repair alone, the macros' clock pins carry 10 ps more hold uncertainty, so macro inputs are repaired to 15 ps. The run's SDC is unchanged. From commit 838c411 the nets that the repair makes or splits are estimated on M6, the least resistive signal layer, since the platform's signal wire (32 ohm/um) read split long nets slower than their routed wires (12 to 20 ohm/um on M4 to M7); the stage repairs hold again on the second route's extraction if it is under 1 ps at FF; and the threshold-voltage round takes cells of paths under 1 ps of hold to R.
+     - run M3 (commit ff52d92): the repair started at -23.4 ps on ``u_window.g_bank[3].u_bank.u_macro/wd_in[82]`` and inserted 15 buffers, and the stage's extraction after its routes read -11.5 ps on ``wd_in[25]``. Run M4 (commit 838c411): the repair found 494 endpoints under the margins, from -11.7 ps at row-table macro 5's ``wdata_in[20]``, inserted 57 buffers, and the extraction after the second route read +5.6 ps at FF with banks 2, 3 and 4 clocked 41.0, 38.7 and 65.3 ps after their fan-in registers; sign-off read +5.6 ps of hold at FF.
    * - W7
      - The ECO stage's second route can end with markers that its later passes do not clear: in run M1 one mend went from 8 markers to 4, end-of-line spacing on M4 between two nets, which stood as two M4.S.2 faults at DRC, and the slew round's changes were discarded because its own route left markers.
      - serious
-     - A mend that leaves markers is repeated with its neighbourhood doubled, up to three times, in both of the stage's mends (flow/eco_mend.tcl).
-     - run M3: the first mend took 12 markers to 1, an M3 spacing marker between ``rdata[5]`` of bank 3 and bank 2's top edge, which the wider mends left, so the finding stays open
+     - A mend that leaves markers is repeated with its neighbourhood doubled, up to three times (four from commit 838c411), in both of the stage's mends (flow/eco_mend.tcl). From commit 838c411 a marker left at a macro's top or bottom edge gets, for the later mends, an M3 keep-out along that edge reaching two pitches past the marker, taken out before the database is written.
+     - run M3: the first mend took 12 markers to 1, an M3 spacing marker between ``rdata[5]`` of bank 3 and bank 2's top edge, which the wider mends left. Run M4: the first route left 11 markers (8 M2 shorts, 3 M6 end-of-line keep-outs) and the first mend cleared them, so no keep-out was made; the keep-out procedure has run only on a scratch database with constructed markers, never in a route, so the finding stays open for the keep-out; routing and DRC passed at sign-off on run M4.
+   * - W8
+     - The ECO stage's slew and hold round can fail to route its few changed nets. In run M4 it buffered 5 nets over the 300 ps target; its route of 10 nets fell to 12 markers at pass 41, then rose to 419 at pass 64 in one 8 um square near banks 0 and 1, and in each of the four mends the router's passes from the second on left the same 419, so the round's changes were discarded and 8 to 12 pins stayed over the 0.32 ns slew limit at sign-off.
+     - serious
+     - None yet. The stage keeps the second route's database when the round leaves markers, which kept routing clean. Why the later passes stopped changing the wires was not traced.
+     - run M4: sign-off's ``electrical`` check failed (worst ``place10746/A`` 0.358 ns at SS); listed in signoff/pending

@@ -48,7 +48,8 @@ the total left after the 30th extra pass, where global route stopped. M3's
 slack is the ECO stage's, on its own extraction after the second route and
 its mends (the run stopped in the stage's slew round),
 its DRC column the router's markers left then, and its overflow cleared at
-the 12th extra pass. Hold is the
+the 12th extra pass. M4's figures are sign-off's, with SIGNOFF FAIL on slew
+and clock slew; its overflow cleared at the 10th extra pass. Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -89,6 +90,7 @@ K2    Setup rounds at global route         f31cbb7   global route        +6.5   
 M1    Urgent writer, setup rounds          f31cbb7   sign-off            +6.3       0          2     0         2      -          Build of fa0c375 and f31cbb7
 M2    Clean build of main                  5bc0664   global route        -14.6      -71.6      -     4         -      -          Build of 5bc0664, stopped at global route
 M3    Frozen outline, flow fixes           ff52d92   ECO, second route   -4.1       -4.1       1     0         1      -          Clean build of ff52d92
+M4    ECO hold estimate, mend keep-outs    838c411   sign-off            +5.0       0          0     0         0      8,863      Clean build of 838c411
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.

@@ -17,7 +17,7 @@ its commit.
 | Release | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | 3bba541 (stages built from 8f9e729) | H1 | First sign-off: SIGNOFF PASS in `func` and `shift`, release run passed, hand-off views read back |
-| 1.1 | not cut | M3 (not signed off) | Urgent line writer; setup rounds at global route; frozen outline in the flow settings (open, see Status) |
+| 1.1 | not cut | M4 (not signed off) | Urgent line writer; setup rounds at global route; frozen outline in the flow settings; ECO hold estimate on M6 (open, see Status) |
 
 ## Targets and results
 
@@ -27,32 +27,34 @@ PASS in both modes (`func`, `shift`) once the pending list was cleared in
 commit 3bba541, which changes no stage input (runs/h1_clean_build.rst).
 `signoff run --release` on the same build also passed. The flow on main has
 changed since (from commit 5222185), and so has the RTL (commit fa0c375),
-and neither has signed off: run M1 met setup at sign-off and missed hold,
-clock slew, port-register skew, routing, DRC and the die area, and the
-latest build, run M3 of commit ff52d92, stopped in the ECO stage's slew
-round with hold and one router marker open and has no sign-off (Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
+and neither has signed off. The latest build, run M4, a clean checkout of
+commit 838c411 built by one `make signoff` with no step run by hand, ended
+with SIGNOFF FAIL on slew (8 to 12 pins over 0.32 ns) and clock slew at TT
+(one pin at 73.96 ps), besides the listed match latency; setup, hold,
+port-register skew, routing, DRC, LVS, IR drop and the die area passed
+(runs/m4_clean_build.rst, Status). To rebuild release 1.0, check out commit 3bba541. The `signoff` command
 is the sign-off tool, and its verdict is the only sign-off. runs/signoff.csv
-holds run H1's figures, and runs/index.rst lists every run with a record for
-each.
+holds run M4's figures (run H1's are in its record), and runs/index.rst
+lists every run with a record for each.
 
-| Target | Limit | Run H1 (8f9e729) |
-|---|---|---|
-| Throughput, positions per cycle | at least 1.0 | 1.0 |
-| Match latency, completing beat to record, cycles | at most 16 | not met (current RTL, bench case `latency`): 135, of which 17 in a frame's first three beats sent back to back; no bound while the source pauses. 16 from the beat of byte x+16 |
-| Bank latency, request register to lane data | at most 4, equal in all banks | 3 in each of the eight banks |
-| Cells, planned about 50,000 | at most 75,000 synthesised (1.5 times the plan) | 60,989 synthesised, 67,780 placed |
-| Setup slack, SS, 1.0 GHz | 0 ps | +3.8 ps |
-| Hold slack, FF | 0 ps | +6.2 ps |
-| Port-register skew from the mean clock arrival | at most 50 ps | 40.2 ps SS, 34.0 TT, 35.0 FF |
-| Clock slew, TT | at most 60 ps | 57.8 ps |
-| Slew | at most 0.32 ns | 0.299 ns SS, 0.284 TT, 0.287 FF |
-| Detailed-route violations | 0 | 0 |
-| DRC and LVS | clean | clean (DRC on the 92 of 459 windows that the deck draws) |
-| Static IR drop per rail | at most 3% | 1.98% VDD, 2.18% VSS |
-| Starting utilization | 52% | 52.00% |
-| Outline | 1.6:1, at most 43,874 um2 | die 263.79 x 166.32 um |
-| SLVT share of cells | at most 32% | 5.63% |
-| Power | | 129.0 mW |
+| Target | Limit | Run H1 (8f9e729) | Run M4 (838c411, not signed off) |
+|---|---|---|---|
+| Throughput, positions per cycle | at least 1.0 | 1.0 | 1.0 |
+| Match latency, completing beat to record, cycles | at most 16 | not met (current RTL, bench case `latency`): 135, of which 17 in a frame's first three beats sent back to back; no bound while the source pauses. 16 from the beat of byte x+16 | not met: 135 (bench case `latency`) |
+| Bank latency, request register to lane data | at most 4, equal in all banks | 3 in each of the eight banks | 3 in each of the eight banks (`make netlist-latency`, final netlist) |
+| Cells, planned about 50,000 | at most 75,000 synthesised (1.5 times the plan) | 60,989 synthesised, 67,780 placed | 60,946 synthesised, 69,358 placed |
+| Setup slack, SS, 1.0 GHz | 0 ps | +3.8 ps | +5.0 ps |
+| Hold slack, FF | 0 ps | +6.2 ps | +5.6 ps |
+| Port-register skew from the mean clock arrival | at most 50 ps | 40.2 ps SS, 34.0 TT, 35.0 FF | 42.1 ps SS, 34.7 TT, 32.0 FF |
+| Clock slew, TT | at most 60 ps | 57.8 ps | not met: 73.96 ps (1 of 7,961 pins) |
+| Slew | at most 0.32 ns | 0.299 ns SS, 0.284 TT, 0.287 FF | not met: 0.358 ns SS (8 pins over), 0.336 TT (10), 0.330 FF (12) |
+| Detailed-route violations | 0 | 0 | 0 |
+| DRC and LVS | clean | clean (DRC on the 92 of 459 windows that the deck draws) | clean (DRC on 92 of 459 windows) |
+| Static IR drop per rail | at most 3% | 1.98% VDD, 2.18% VSS | 2.02% VDD, 2.33% VSS |
+| Starting utilization | 52% | 52.00% | 52.02% |
+| Outline | 1.6:1, at most 43,874 um2 | die 263.79 x 166.32 um | die 263.79 x 166.32 um (43,873.6 um2) |
+| SLVT share of cells | at most 32% | 5.63% | 7.73% |
+| Power | | 129.0 mW | 129.5 mW |
 
 The latency figures come from zero-delay simulation of each run's final
 netlist (`make netlist-latency`) and from sign-off's bench. Sign-off times
@@ -121,31 +123,51 @@ on bank 3's write data, with one M3 spacing marker at bank 2's top edge
 that three mends left. The run stopped in the stage's slew round with the
 session, so it has no sign-off.
 
+Commit 838c411 changes the ECO stage alone: its hold repair estimates the
+nets that it makes or splits on M6 instead of the platform's slower signal
+wire, it repairs hold again on the second route's extraction when that is
+under 1 ps at FF, its mends from the second on keep M3 out along a macro's
+top or bottom edge where a marker is left, the threshold-voltage round
+takes cells of paths under 1 ps of hold to R, and sign-off runs at 14
+threads. Run M4 (runs/m4_clean_build.rst), a clean checkout of 838c411
+built by one `make signoff` with no step run by hand (00:31 to 05:34 for
+the flow and sign-off), read +5.6 ps of hold at FF after the ECO stage's
+second route and at sign-off, with no router marker left, and +5.0 ps of
+setup at SS. Sign-off passed setup, hold, port-register skew, routing, DRC,
+LVS, IR drop and the frozen die, and failed slew and clock slew: the ECO
+stage's slew round could not route its 10 changed nets (419 markers that
+its later passes and four mends left in one 8 um square), so its buffers
+were discarded and 8 to 12 pins stayed over 0.32 ns, and one clock pin of
+the queue's entry-8 clock read 73.96 ps at TT. The keep-out at macro edges
+was not exercised, since the first mend cleared every marker. Of the
+project's own checks on run M4's final database, four-state, SLVT share
+(7.73%), floorplan (52.02%) and scan shift passed, and the netlist latency
+check failed only on the listed match latency (135 cycles; bank latency 3
+in every bank).
+
 Open (signoff/pending holds each with its figure):
 - The match latency from the completing beat: 135 cycles in the bench's
   `latency` case against 16, with no bound while the source pauses. Meeting
   it needs an issue stage that does not wait for byte x+16.
 - Release 1.1 is not cut, and the flow on main has not signed off since
-  release 1.0 (run H1).
-- Hold at FF on window bank 3's write data: -4.1 ps at sign-off in run M1,
-  -11.5 ps on the ECO stage's extraction in run M3. The tree step leaves
-  bank 3's clock 38.0 ps after its fan-in registers (run M3).
-- Clock slew 78.8 ps at TT against 60 ps, and port-register skew 78.9 ps at
-  SS against 50 ps, on the row-table buffer's clock leaves (run M1). Run M3,
-  with leaves cut from 35 um, has not been read by sign-off.
-- Router markers left by the ECO stage's mends: four M4 end-of-line markers
-  and two M4.S.2 faults in run M1; one M3 spacing marker at bank 2's top
-  edge in run M3, the kind of run G1's, which a wider neighbourhood does
-  not clear.
-- The frozen outline is in the flow settings from commit ff52d92 and run M3
-  took it, but no build with it has been read by sign-off yet (run M1: die
-  263.898 um wide, 43,891.5 against 43,874 um2).
+  release 1.0 (run H1). Run M4 is the latest build; the block is not signed
+  off.
+- Slew over 0.32 ns on 8 pins at SS, 10 at TT and 12 at FF (worst
+  place10746/A, 0.358 ns at SS) in run M4, because the ECO stage's slew
+  round could not route its changed nets and its changes were discarded
+  (review W8). Why the router's later passes stopped changing the wires
+  was not traced.
+- Clock slew 73.96 ps at TT against 60 ps on one pin behind the gated clock
+  of queue entry 8 in run M4 (run M1: 78.8 ps on the row-table buffer's
+  leaves, none of which is over in run M4).
+- The keep-out at macro edges (review W7) has run only on a scratch
+  database with constructed markers, never in a route.
 - The hash's paths from `u_ingress.f0_pos` into `u_hash.f1_row` set the worst
   slack of every repair at global route (runs K1, K2, M1), and the register
   clock arrivals spread from 367 to 534 ps at SS (run K2).
 - Global route needed 21 extra passes in run M1 (runs J1 and K1: 11 and 14)
   and did not clear in 30 in run M2; with M6 at 10% it cleared at the 12th
-  in run M3. Detailed route peaks at 37 GB.
+  in run M3 and the 10th in run M4. Detailed route peaks at 38 GB.
 - Global placement does not repeat from the same inputs (run M2), so no
   build repeats an earlier run from placement on.
 - The integration notes and the specification's clock and physical sections
@@ -156,12 +178,13 @@ Open (signoff/pending holds each with its figure):
 
 ## Reproducibility
 
-Runs J1, K1, K2, M1, M2 and M3 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
+Runs J1, K1, K2 and M1 to M4 ran on an AMD EPYC host (15 cores, 47 GiB; `lscpu` names no
 clock) with Yosys 0.69+post (git sha1 v0.69), OpenROAD 26Q2, `signoff` 1.6d
 and the ORFS installation in `$FLOW_HOME`, which records no commit. Thread
 counts are pinned by stage, since the placer's and the router's results
 depend on them: synthesis, floorplan, resize, detailed placement, clock tree,
-global route, final report and sign-off at `NUM_CORES` (8); global placement
+global route and final report at `NUM_CORES` (8); sign-off at
+`SIGNOFF_CORES` (14, from commit 838c411; 8 before); global placement
 at `PLACE_CORES` (1); detailed route and both ECO route sessions at
 `ROUTE_CORES` (14); the threshold-voltage round at `VT_CORES` (4); the
 correlation and figures reports at 4. Run H1's host and tool versions were
