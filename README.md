@@ -79,57 +79,20 @@ lane, which is dropped and counted in DROPPED (specification 4.2 and 4.4).
 The bench's `writer` case fails on the earlier arbitration at its watchdog
 after 68 beats and passes on the current RTL.
 
-Global route now ends in up to three setup rounds on the final incremental
-routes (commit f31cbb7, run K2), since each repair's legalisation and route
-had moved the estimate by up to 131 ps. Run M1 (runs/m1_clean_build.rst), a
-build of commit fa0c375 to the tree and of f31cbb7 from global route on,
-ended global route at -1.3 ps, and its routed database before the ECO stage
-read -6.0 ps: 4.7 ps apart (run K1: 21.0 ps, run J1: 73.2 ps). After the
-ECO stage sign-off read +6.3 ps of setup at SS, with no slew pin over the
-limit, and ended with SIGNOFF FAIL on the items below. The project's own
-checks passed on run M1's final database.
+The flow on main differs from release 1.0's in the steps that the runs
+after it found wanting (commit messages and run records M1 to M4 give the
+causes): global route ends in up to three setup rounds on the final
+incremental routes, keeps back 10% of M6 and allows 60 extra passes; the
+die and core are the frozen outline in the flow settings; register clock
+leaves are cut from 35 um; and the ECO stage repairs hold with 10 ps more
+margin at the macros' inputs, estimates the nets that its hold repair
+changes on M6, repairs hold again on the second route's extraction when it
+is under 1 ps at FF, repeats its marker mends up to four times with a wider
+neighbourhood and, from the second, an M3 keep-out at a macro's top or
+bottom edge, and ends in a threshold-voltage round that also takes cells
+of paths under 1 ps of hold to R.
 
-The match latency misses its limit. The hand-off sheet counts it from the
-input beat that completes the match, the one with the first byte that
-differs, and the block issues a position only once byte x+16 is present
-(specification 3.3). A match at frame position 7 that ends within beat 1 gets
-its record 17 cycles after beat 1 with beats 0, 1 and 2 back to back, and
-while the source pauses after the completing beat the record waits for the
-beat of byte x+16. The bench's `latency` case, whose source waits for 48 idle
-cycles before each beat after a frame's third, measures 135 cycles over 244
-matches (87 at 24 idle cycles, 231 at 96 and 839 at 400, by its
-`+idle_cycles` option). The bench, `make netlist-latency` and the sign-off
-figure `bench_match_latency_cycles` count from the completing beat. The
-figure from the beat of byte x+16 stays 16 cycles, as the separate figure
-`bench_match_latency_x16_cycles`.
-
-Run M2 (runs/m2_global_route.rst), a clean build of commit 5bc0664 with
-run M1's stage inputs, stopped in global route with a total overflow of 4
-left after 30 extra passes (GRT-0116), on a placement that differed from run
-M1's. The netlist latency check ran on run M2's placed database.
-
-Commit ff52d92 mends five of those misses in the flow: the die and core are
-set from the frozen outline, M6 keeps back 10% of its tracks at global route
-(232 of run M2's 245 overflowing places after five passes lay over banks,
-where M6 is the only horizontal layer) with up to 60 extra passes, register
-clock leaves are cut from 35 um, the ECO stage repairs hold at macro inputs
-to 10 ps more margin, and its marker mend is repeated with a wider
-neighbourhood. Run M3 (runs/m3_clean_build.rst), a clean checkout of
-ff52d92 built by one `make signoff`, took the frozen die (263.79 x 166.32
-um), cleared global route's overflow at the 12th extra pass and ended it at
-+9.0 ps of setup, and routed to zero violations. After the ECO stage's
-second route its own extraction read setup -4.1 ps and hold -11.5 ps at FF
-on bank 3's write data, with one M3 spacing marker at bank 2's top edge
-that three mends left. The run stopped in the stage's slew round with the
-session, so it has no sign-off.
-
-Commit 838c411 changes the ECO stage alone: its hold repair estimates the
-nets that it makes or splits on M6 instead of the platform's slower signal
-wire, it repairs hold again on the second route's extraction when that is
-under 1 ps at FF, its mends from the second on keep M3 out along a macro's
-top or bottom edge where a marker is left, the threshold-voltage round
-takes cells of paths under 1 ps of hold to R, and sign-off runs at 14
-threads. Run M4 (runs/m4_clean_build.rst), a clean checkout of 838c411
+Run M4 (runs/m4_clean_build.rst), a clean checkout of 838c411
 built by one `make signoff` with no step run by hand (00:31 to 05:34 for
 the flow and sign-off), read +5.6 ps of hold at FF after the ECO stage's
 second route and at sign-off, with no router marker left, and +5.0 ps of
@@ -144,6 +107,20 @@ project's own checks on run M4's final database, four-state, SLVT share
 (7.73%), floorplan (52.02%) and scan shift passed, and the netlist latency
 check failed only on the listed match latency (135 cycles; bank latency 3
 in every bank).
+
+The match latency misses its limit. The hand-off sheet counts it from the
+input beat that completes the match, the one with the first byte that
+differs, and the block issues a position only once byte x+16 is present
+(specification 3.3). A match at frame position 7 that ends within beat 1 gets
+its record 17 cycles after beat 1 with beats 0, 1 and 2 back to back, and
+while the source pauses after the completing beat the record waits for the
+beat of byte x+16. The bench's `latency` case, whose source waits for 48 idle
+cycles before each beat after a frame's third, measures 135 cycles over 244
+matches (87 at 24 idle cycles, 231 at 96 and 839 at 400, by its
+`+idle_cycles` option). The bench, `make netlist-latency` and the sign-off
+figure `bench_match_latency_cycles` count from the completing beat. The
+figure from the beat of byte x+16 stays 16 cycles, as the separate figure
+`bench_match_latency_x16_cycles`.
 
 Open (signoff/pending holds each with its figure):
 - The match latency from the completing beat: 135 cycles in the bench's
