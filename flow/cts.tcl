@@ -460,7 +460,15 @@ dict for {macro_name state} $macro_state {
 # the row table's f3_row registers (78.8 ps). Run M2's tree, of the same
 # RTL, held 16 leaves of the row-table buffer's gated clock with 12
 # registers each over 33 to 41 um, which that trigger passed over, so leaves
-# are now cut from 35 um. The
+# are now cut from 35 um. Every clock buffer whose net clocks only
+# registers is taken as a leaf, whatever its name: the tree builder names
+# the register tree's leaf buffers clkbuf_leaf_*, but the last buffers of a
+# gated clock's tree clkbuf_N_M_0_* or clkbuf_N_M__f_*, and in run M4, whose
+# cut took only the first kind, one such buffer of queue entry 8's gated
+# clock drove 13 registers over 89.7 um, and one of its pins read 74.0 ps of
+# clock slew at TT against 60 ps. A buffer that drives another buffer or a
+# clock gate is not a leaf and is passed over; a dummy load does not count
+# (leaf_dummy_load below). The
 # part nearest the leaf buffer keeps it, and each other part gets a copy of
 # that buffer, driven from the same net, at the part's centroid. The copy
 # sits one buffer below the same net, as the leaf buffer does, so its sinks'
@@ -500,6 +508,19 @@ proc leaf_parts {points limit} {
                  [leaf_parts [lrange $sorted $cut end] $limit]]
 }
 
+# The tree builder balances a leaf's load with a dummy load, an inverter
+# named clkload* whose output drives nothing; in run M4 the leaf of queue
+# entry 8 above held one (clkload351, INVx5) beside its 13 registers, which
+# kept it from being taken as a leaf of registers only. A dummy load stays
+# on the leaf buffer's net and counts neither as a sink nor against the cut.
+proc leaf_dummy_load {inst} {
+  if {![string match clkload* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+
 proc leaf_centroid {points} {
   set x 0.0
   set y 0.0
@@ -515,7 +536,7 @@ set split_limit [expr {round($leaf_split_spread * $dbu)}]
 set split_leaves 0
 set split_buffers 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  if {![string match clkbuf_* [$inst getName]]} continue
   set input ""
   set output ""
   foreach iterm [$inst getITerms] {
@@ -528,6 +549,7 @@ foreach inst [$block getInsts] {
   set registers_only 1
   foreach iterm [$leaf getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {[leaf_dummy_load [$iterm getInst]]} continue
     if {![dict exists $flop_pins [sta_pin_name $iterm]]} {
       set registers_only 0
       break

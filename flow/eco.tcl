@@ -7,12 +7,13 @@
 # report eco_route_1.rpt, which eco_mend.tcl reads. One round:
 #   1. time both corners on the routed wires' extraction;
 #   2. on that extraction, give the driver of each net whose loads' slew
-#      exceeds the target a stronger cell of the same function, since
+#      comes within 20 ps of the target a stronger cell of the same
+#      function, sized for 60 ps under the target, since
 #      repair_design judges a net's slew on its own estimate of the wire and
 #      passed over the routed nets that sign-off finds over the limit;
 #   3. if setup, hold or slew misses, take the fillers out and keep the
 #      extracted parasitics, with changed nets estimated by placement, and
-#      buffer each net whose loads are still over the target;
+#      buffer each net whose loads are still within 20 ps of the target;
 #   4. repair slew and load with scan_en free, setup in function, then hold
 #      with scan_en free, as after the tree, so that the chains' shift paths
 #      keep their margin, with more margin at the macros' inputs and the
@@ -130,6 +131,19 @@ foreach inst [$block getInsts] {
 # registers' outputs, which the threshold-voltage round takes.
 
 set eco_slew_target 300.0
+
+# A resized driver's net is routed again in step 6, and the new wire is
+# often longer than the one that the trial was timed on: in run M4, three
+# drivers that this step had sized to 283.7 to 298.7 ps on the first
+# extraction read 329.3 to 373.9 ps on the second route's (place10747,
+# BUFx2 to BUFx3, 362.5 ps before and 373.9 ps after), and two nets that
+# stood at 291 ps before the round read 311.0 and 340.0 ps after it. So the
+# step takes each driver of a load over eco_slew_select (280 ps) and sizes
+# it for eco_slew_resize (240 ps), a fifth under the target, so that a wire
+# that grows as those did (1.12 to 1.25 times the slew) stays at the target.
+# The input nets of a resized cell are held to the target itself.
+set eco_slew_select 280.0
+set eco_slew_resize 240.0
 set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]
 
 # Cells of the same function and threshold voltage with a stronger drive,
@@ -168,7 +182,7 @@ proc eco_stronger {master} {
   return $names
 }
 
-proc eco_try_stronger {inst_name scenes target} {
+proc eco_try_stronger {inst_name scenes target in_target} {
   set cell [get_cells $inst_name]
   set from [get_property $cell ref_name]
   set out_nets [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
@@ -177,7 +191,7 @@ proc eco_try_stronger {inst_name scenes target} {
   foreach net $out_nets { set before [expr {max($before, [eco_net_slew $net $scenes])}] }
   set in_limit {}
   foreach net $in_nets {
-    lappend in_limit [list $net [expr {max($target, [eco_net_slew $net $scenes])}]]
+    lappend in_limit [list $net [expr {max($in_target, [eco_net_slew $net $scenes])}]]
   }
   set best ""
   set best_slew $before
@@ -210,7 +224,7 @@ unset_case_analysis [get_ports scan_en]
 set slow_drivers {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [eco_pin_slew $pin $slew_scenes]
-  if {$slew <= $eco_slew_target} continue
+  if {$slew <= $eco_slew_select} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -231,7 +245,7 @@ set stronger 0
 set kept_slow 0
 foreach item [lsort -real -decreasing -index 0 $order] {
   lassign $item slew name
-  set result [eco_try_stronger $name $slew_scenes $eco_slew_target]
+  set result [eco_try_stronger $name $slew_scenes $eco_slew_resize $eco_slew_target]
   if {$result eq ""} {
     puts [format "eco.tcl: slew %.1f ps below %s (%s), no stronger cell helps" $slew $name [get_property [get_cells $name] ref_name]]
     incr kept_slow
@@ -242,7 +256,7 @@ foreach item [lsort -real -decreasing -index 0 $order] {
   incr stronger
 }
 set_case_analysis 0 [get_ports scan_en]
-puts "eco.tcl: [dict size $slow_drivers] drivers of loads over $eco_slew_target ps at SS or FF, $stronger given a stronger cell, $kept_slow left"
+puts "eco.tcl: [dict size $slow_drivers] drivers of loads over $eco_slew_select ps at SS or FF, sized for $eco_slew_resize ps: $stronger given a stronger cell, $kept_slow left"
 eco_time "after drive strength" $spef
 
 # -----------------------------------------------------------------------------
@@ -262,7 +276,8 @@ foreach corner $::env(CORNERS) {
 # -----------------------------------------------------------------------------
 # 3b. Buffering of long routed nets
 # -----------------------------------------------------------------------------
-# A net whose loads stay over the target after step 2 gets a buffer that
+# A net whose loads stay over eco_slew_select (280 ps, 20 ps under the
+# target, for the wires' growth above) after step 2 gets a buffer that
 # drives the loads over the target, placed between the driver and those
 # loads' centroid. Run F3's sign-off left 13 pins over the 320 ps limit at
 # SS, 48 at TT and 93 at FF, on routed wires of 56 to 140 um whose drivers
@@ -281,8 +296,8 @@ foreach corner $::env(CORNERS) {
 # -9.8 ps, which the hold repair below takes. The step is
 # eco_buffer_long_nets in eco_lib.tcl, which eco_mend.tcl runs again after
 # its route.
-set buffering [eco_buffer_long_nets $block $slew_scenes $eco_slew_target eco_slew]
-puts "eco.tcl: [lindex $buffering 0] nets with loads over $eco_slew_target ps at SS or FF, [lindex $buffering 1] buffered, [lindex $buffering 2] left"
+set buffering [eco_buffer_long_nets $block $slew_scenes $eco_slew_select eco_slew]
+puts "eco.tcl: [lindex $buffering 0] nets with loads over $eco_slew_select ps at SS or FF, [lindex $buffering 1] buffered, [lindex $buffering 2] left"
 puts [format "eco after buffering: setup slow WNS %.1f ps TNS %.1f ps, hold fast WNS %.1f ps (changed nets on the placement estimate)" \
         [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
         [sta::worst_slack -corner fast -min]]

@@ -197,6 +197,16 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 
 set mend_slew_target 300.0
 set mend_hold_margin 5
+
+# Last pass of the round's route and of its mends, in the router's own
+# numbering from 0. In run M4 the round's route of 10 nets, bounded only by
+# ROUTE_PASSES, had 4 markers after pass 5, 2 after passes 30 to 32, 19
+# after pass 33, 12 after pass 41 and 162 after pass 49, and ended at 419,
+# which four mends left exactly as they were. The round's route now ends
+# after pass 8, as eco.tcl's does, and leaves what is left to the mends,
+# which end after pass 32.
+set round_route_passes 8
+set round_mend_passes 32
 set mend_macro_hold_extra 10
 # The round repairs hold if the worst slack at FF is under 1 ps, a little
 # above zero, since sign-off's extraction may read it a little lower.
@@ -260,8 +270,8 @@ if {$over > 0 || $hold_wns < $mend_hold_trigger} {
   }
   set destroyed [eco_destroy_wires $block $changed_nets]
   puts "eco_mend.tcl: [llength $changed_nets] changed nets to route again ($destroyed wires removed)"
-  set markers [eco_route_retry $block $third $mend_route_passes 4 1.0]
-  set markers [mend_rounds $block $markers $fourth $mend_route_passes \
+  set markers [eco_route_retry $block $third $round_route_passes 4 1.0]
+  set markers [mend_rounds $block $markers $fourth $round_mend_passes \
                  $mend_same_row_gap $mend_other_row_gap $mend_rounds]
 
   filler_placement $::env(FILL_CELLS)
