@@ -62,7 +62,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 #                    changed nets and their neighbours (5_4_eco.odb and the
 #                    router's report eco_route_1.rpt);
 #   eco_mend.tcl     routes again the nets at the report's markers, with
-#                    passes up to ROUTE_PASSES, fills, writes the mended
+#                    passes up to pass 32, fills, writes the mended
 #                    database, then extracts it (5_route_eco.spef) and
 #                    times it; if a load is over the slew target there, it
 #                    buffers those nets, routes and mends again, and writes
@@ -82,7 +82,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.spef $(STAMPS)/eco.sha
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(RESULTS)/5_5_eco_mend.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/eco_mend.sha
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) MEND_ROUTE_PASSES=$(ROUTE_PASSES) \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=5_5_eco_mend
 	mv $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco_mend.odb
 	mv $(RESULTS)/5_route.sdc $(RESULTS)/5_5_eco_mend.sdc

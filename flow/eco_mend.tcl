@@ -36,11 +36,17 @@ file delete -force {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_\[234\]*.r
 # above a macro's obstruction, which had stood through its "stubborn tiles"
 # passes 6 and 8; a fresh route of the same nets, up to three times, gave
 # the marker back each time (probe after run G1), since every fresh route
-# starts again at the router's first, narrow passes. The passes go on
-# instead up to the main route's bound (ROUTE_PASSES), so the router reaches
-# its later passes, which rip up wider regions; it stops as soon as no
-# marker is left, and a pass on a handful of markers takes seconds.
-set mend_route_passes $::env(MEND_ROUTE_PASSES)
+# starts again at the router's first, narrow passes; the marker cleared at
+# pass 11 of a longer route. The passes go on to pass 32 (counted from 0),
+# and stop as soon as no marker is left. Later passes rip up wider regions
+# and made things worse twice: in run M4 the slew round's route had 2
+# markers after passes 30 to 32, then 19 after pass 33, 162 after pass 49
+# and 419 at its end (pass 64), and in run M5 the first mend had 2 after
+# passes 6 to 32, then 13 after pass 33, 90 after pass 49 and 332 at pass
+# 64; in both, the later mends start from that state. A marker that stands
+# through pass 32 is left to the next mend, with a wider neighbourhood
+# and, at a macro edge, a keep-out.
+set mend_route_passes 32
 set mend_same_row_gap 1.0
 set mend_other_row_gap 0.5
 
@@ -198,15 +204,12 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 set mend_slew_target 300.0
 set mend_hold_margin 5
 
-# Last pass of the round's route and of its mends, in the router's own
-# numbering from 0. In run M4 the round's route of 10 nets, bounded only by
-# ROUTE_PASSES, had 4 markers after pass 5, 2 after passes 30 to 32, 19
-# after pass 33, 12 after pass 41 and 162 after pass 49, and ended at 419,
-# which four mends left exactly as they were. The round's route now ends
-# after pass 8, as eco.tcl's does, and leaves what is left to the mends,
-# which end after pass 32.
+# Last pass of the round's route, in the router's own numbering from 0. In
+# run M4 the round's route of 10 nets, then bounded by the main route's 64
+# passes, ended at 419 markers (above), which four mends left exactly as
+# they were. The round's route ends after pass 8, as eco.tcl's does, and
+# leaves what is left to the mends.
 set round_route_passes 8
-set round_mend_passes 32
 set mend_macro_hold_extra 10
 # The round repairs hold if the worst slack at FF is under 1 ps, a little
 # above zero, since sign-off's extraction may read it a little lower.
@@ -271,7 +274,7 @@ if {$over > 0 || $hold_wns < $mend_hold_trigger} {
   set destroyed [eco_destroy_wires $block $changed_nets]
   puts "eco_mend.tcl: [llength $changed_nets] changed nets to route again ($destroyed wires removed)"
   set markers [eco_route_retry $block $third $round_route_passes 4 1.0]
-  set markers [mend_rounds $block $markers $fourth $round_mend_passes \
+  set markers [mend_rounds $block $markers $fourth $mend_route_passes \
                  $mend_same_row_gap $mend_other_row_gap $mend_rounds]
 
   filler_placement $::env(FILL_CELLS)
