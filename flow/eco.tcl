@@ -7,13 +7,12 @@
 # report eco_route_1.rpt, which eco_mend.tcl reads. One round:
 #   1. time both corners on the routed wires' extraction;
 #   2. on that extraction, give the driver of each net whose loads' slew
-#      comes within 20 ps of the target a stronger cell of the same
-#      function, sized for 60 ps under the target, since
+#      exceeds the target a stronger cell of the same function, since
 #      repair_design judges a net's slew on its own estimate of the wire and
 #      passed over the routed nets that sign-off finds over the limit;
 #   3. if setup, hold or slew misses, take the fillers out and keep the
 #      extracted parasitics, with changed nets estimated by placement, and
-#      buffer each net whose loads are still within 20 ps of the target;
+#      buffer each net whose loads are still over the target;
 #   4. repair slew and load with scan_en free, setup in function, then hold
 #      with scan_en free, as after the tree, so that the chains' shift paths
 #      keep their margin, with more margin at the macros' inputs and the
@@ -132,18 +131,22 @@ foreach inst [$block getInsts] {
 
 set eco_slew_target 300.0
 
-# A resized driver's net is routed again in step 6, and the new wire is
-# often longer than the one that the trial was timed on: in run M4, three
-# drivers that this step had sized to 283.7 to 298.7 ps on the first
-# extraction read 329.3 to 373.9 ps on the second route's (place10747,
-# BUFx2 to BUFx3, 362.5 ps before and 373.9 ps after), and two nets that
-# stood at 291 ps before the round read 311.0 and 340.0 ps after it. So the
-# step takes each driver of a load over eco_slew_select (280 ps) and sizes
-# it for eco_slew_resize (240 ps), a fifth under the target, so that a wire
-# that grows as those did (1.12 to 1.25 times the slew) stays at the target.
-# The input nets of a resized cell are held to the target itself.
-set eco_slew_select 280.0
-set eco_slew_resize 240.0
+# A resized driver's net is routed again in step 6, and the new wire can
+# read far slower than the one that the trial was timed on. In run M4, with
+# drivers taken and sized at 300 ps, three of them that the step had sized
+# to 283.7 to 298.7 ps read 329.3 to 373.9 ps on the second route's
+# extraction. Run M5 took drivers of loads over 280 ps and sized them for
+# 240 ps to leave room for that: it resized 65 (30 in run M4), many to
+# BUFx24, and on the second route's extraction their nets read up to twice
+# the trial's figure (place13198, BUFx3 to BUFx12: 237.0 ps on the trial,
+# 466.7 ps routed; place10742, BUFx3 to BUFx8: 238.8 to 440.3 ps), 135
+# pins stood over 300 ps (run M4: 58) and setup at SS read -81.8 ps (run
+# M4: -16.1 ps). Why the routes of those nets came out so slow was not
+# traced. The step keeps run M4's thresholds: drivers of loads over the
+# target, sized for the target; buffering takes the same threshold. The
+# input nets of a resized cell are held to the target.
+set eco_slew_select 300.0
+set eco_slew_resize 300.0
 set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]
 
 # Cells of the same function and threshold voltage with a stronger drive,
@@ -276,8 +279,8 @@ foreach corner $::env(CORNERS) {
 # -----------------------------------------------------------------------------
 # 3b. Buffering of long routed nets
 # -----------------------------------------------------------------------------
-# A net whose loads stay over eco_slew_select (280 ps, 20 ps under the
-# target, for the wires' growth above) after step 2 gets a buffer that
+# A net whose loads stay over eco_slew_select (the target) after step 2
+# gets a buffer that
 # drives the loads over the target, placed between the driver and those
 # loads' centroid. Run F3's sign-off left 13 pins over the 320 ps limit at
 # SS, 48 at TT and 93 at FF, on routed wires of 56 to 140 um whose drivers
