@@ -278,7 +278,7 @@ change was reviewed as the others, by working the failing input and the bound
 of the byte buffer through the specification (section 4.4) and the model. W2
 came from reading the latency measure against the requirements, and changed
 the measure, not the RTL. W3 to W7 came from the logs and databases of runs M1
-to M3, and W8 from run M4; they changed the flow alone.
+to M3, W8 from run M4 and W9 from run M5; they changed the flow alone.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +312,8 @@ to M3, and W8 from run M4; they changed the flow alone.
    * - W5
      - Run M1 read 78.8 ps of clock slew at TT against 60 ps on 8 pins of the row table's ``f3_row`` registers. In run M2's tree, 16 leaves of the row-table buffer's gated clock held 12 registers each over 33 to 41 um, which the 60 um trigger of the leaf cut (L17) passed over.
      - serious
-     - The leaf cut starts at 35 um. Run M3's tree step cut 14 leaves and added 15 leaf buffers.
-     - run M3 at the tree step. Run M4 at sign-off: port-register skew 42.1 ps at SS; one clock pin over 60 ps at TT, 73.96 ps behind the gated clock of queue entry 8, none on the row-table buffer's leaves (listed)
+     - The leaf cut starts at 35 um. Run M3's tree step cut 14 leaves and added 15 leaf buffers. From commit d9c0f7c every clock buffer whose net clocks only registers is a leaf, whatever its name, and the tree builder's dummy loads (``clkload*``) do not count: run M4's miss was behind ``clkbuf_2_2_0_u_queue.g_entry[8].entry_clk``, whose 13 registers spread over 89.7 um beside a dummy load, and the cut had taken only buffers named ``clkbuf_leaf_*``.
+     - run M3 at the tree step. Run M4 at sign-off: port-register skew 42.1 ps at SS; one clock pin over 60 ps at TT, 73.96 ps behind the gated clock of queue entry 8, none on the row-table buffer's leaves. On run M4's placement the new cut took 31 leaves, that one among them (probe); run M5's tree step cut 28 leaves and added 32 leaf buffers, and its sign-off read 51.6 ps of clock slew at TT with no pin over 60 ps and 43.7 ps of port-register skew at SS
    * - W6
      - The ECO stage repairs hold on the placement estimate of the nets that it changes. In run M1 the write data of bank 3, repaired to the 5 ps margin, read -4.1 ps at FF once routed.
      - serious
@@ -323,9 +323,14 @@ to M3, and W8 from run M4; they changed the flow alone.
      - The ECO stage's second route can end with markers that its later passes do not clear: in run M1 one mend went from 8 markers to 4, end-of-line spacing on M4 between two nets, which stood as two M4.S.2 faults at DRC, and the slew round's changes were discarded because its own route left markers.
      - serious
      - A mend that leaves markers is repeated with its neighbourhood doubled, up to three times (four from commit 838c411), in both of the stage's mends (flow/eco_mend.tcl). From commit 838c411 a marker left at a macro's top or bottom edge gets, for the later mends, an M3 keep-out along that edge reaching two pitches past the marker, taken out before the database is written.
-     - run M3: the first mend took 12 markers to 1, an M3 spacing marker between ``rdata[5]`` of bank 3 and bank 2's top edge, which the wider mends left. Run M4: the first route left 11 markers (8 M2 shorts, 3 M6 end-of-line keep-outs) and the first mend cleared them, so no keep-out was made; the keep-out procedure has run only on a scratch database with constructed markers, never in a route, so the finding stays open for the keep-out; routing and DRC passed at sign-off on run M4.
+     - run M3: the first mend took 12 markers to 1, an M3 spacing marker between ``rdata[5]`` of bank 3 and bank 2's top edge, which the wider mends left. Run M4: the first route left 11 markers (8 M2 shorts, 3 M6 end-of-line keep-outs) and the first mend cleared them, so no keep-out was made; routing and DRC passed at sign-off on run M4. Run M5: the keep-out ran in a route for the first time, along bank 2's top edge, and the two markers there stood through it (W9).
    * - W8
      - The ECO stage's slew and hold round can fail to route its few changed nets. In run M4 it buffered 5 nets over the 300 ps target; its route of 10 nets fell to 12 markers at pass 41, then rose to 419 at pass 64 in one 8 um square near banks 0 and 1, and in each of the four mends the router's passes from the second on left the same 419, so the round's changes were discarded and 8 to 12 pins stayed over the 0.32 ns slew limit at sign-off.
      - serious
-     - None yet. The stage keeps the second route's database when the round leaves markers, which kept routing clean. Why the later passes stopped changing the wires was not traced.
-     - run M4: sign-off's ``electrical`` check failed (worst ``place10746/A`` 0.358 ns at SS); listed in signoff/pending
+     - The round's route ends after pass 8 and every mend's after pass 32 (commits d9c0f7c and fde8495), since the passes after 32 made the route worse wherever they ran (run M4's round; run M5's first mend: 2 markers after passes 6 to 32, 332 at pass 64). Run M5 also took the first round's drive-strength step from 280 ps and sized for 240 ps, to leave room for the reroute; the 65 rerouted nets of resized drivers then read up to twice the trial (``place13198``: 237.0 to 466.7 ps) and 135 pins stood over 300 ps after the second route, so the step is back at 300 ps (commit 1d2838f). The stage keeps the second route's database when the round leaves markers. Why the router's later passes and the rerouted long nets come out so slow was not traced.
+     - run M4: sign-off's ``electrical`` check failed (worst ``place10746/A`` 0.358 ns at SS). Run M5 (stopped in the ECO stage, no sign-off): the round's route went from 1,937 markers to 7 by pass 5 and held there to pass 8, without run M4's rise, and stood at 7 with the two markers of W9; its sign-off found 75, 67 and 111 pins over 0.32 ns at SS, TT and FF (worst ``place10671/A`` 0.478 ns); listed in signoff/pending
+   * - W9
+     - A router marker on a long net at a macro's edge can stand through every mend. In run M5 two M3 markers of net ``_014550_`` (10 loads over 49 by 33 um) at bank 2's top edge, one spacing to the macro's obstruction at (89.89, 86.18) um and one short to ``net9692`` at (99.47, 86.12) um, stood unchanged through four mends of 7 to 57 nets; the spacing marker lies inside the M3 keep-out that the last three mends set along that edge.
+     - serious
+     - None yet. The marker's cause in the router's guides or pin access was not traced; a mend that gives the net new guides away from the edge is the next step.
+     - run M5: ``eco_route_2.rpt`` to ``eco_route_2_4.rpt``; sign-off's routing check found no violation on that database and DRC was clean on its 92 windows, so no pending row; the finding stays open

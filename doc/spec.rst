@@ -425,7 +425,9 @@ parasitics) is moved to an earlier net of the tree, and each move is measured
 and taken back if it comes out worse. From the third round the buffer stands
 three quarters of the way from the tap to the macro, driven by a second buffer
 at the tap, so that no tree net carries the long wire. A leaf that clocks
-only registers and whose sinks spread over 35 um (half perimeter) is then cut
+only registers, on the register tree or behind a clock gate (the tree
+builder's dummy loads aside), and whose sinks spread over 35 um (half
+perimeter) is then cut
 at its widest gaps into parts of at most 30 um, the clustering's diameter;
 each part away from the leaf buffer gets a copy of that buffer, driven from
 the same net, at its centroid. The threshold-voltage round of the ECO stage

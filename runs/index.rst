@@ -49,7 +49,10 @@ slack is the ECO stage's, on its own extraction after the second route and
 its mends (the run stopped in the stage's slew round),
 its DRC column the router's markers left then, and its overflow cleared at
 the 12th extra pass. M4's figures are sign-off's, with SIGNOFF FAIL on slew
-and clock slew; its overflow cleared at the 10th extra pass. Hold is the
+and clock slew; its overflow cleared at the 10th extra pass. M5's figures
+are sign-off's, with SIGNOFF FAIL on setup and slew, on a database whose
+mend stage ran from a second commit and whose slew round was cut short by
+hand (its record); its overflow cleared at the 10th extra pass. Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -91,6 +94,7 @@ M1    Urgent writer, setup rounds          f31cbb7   sign-off            +6.3   
 M2    Clean build of main                  5bc0664   global route        -14.6      -71.6      -     4         -      -          Build of 5bc0664, stopped at global route
 M3    Frozen outline, flow fixes           ff52d92   ECO, second route   -4.1       -4.1       1     0         1      -          Clean build of ff52d92
 M4    ECO hold estimate, mend keep-outs    838c411   sign-off            +5.0       0          0     0         0      8,863      Clean build of 838c411
+M5    Gated leaf cut, ECO slew margins     d9c0f7c   sign-off            -7.8       -14.5      0     0         0      8,780      Clean build of d9c0f7c, mend stage of fde8495
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.
