@@ -31,8 +31,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/global_route.tcl
 
-# Run M1 cleared the first global route's overflow at its 21st extra pass and
-# run M2 stopped at the 30th, the flow's bound, with 4 left. The bound is 60.
+# The first global route can need more than the flow's default 30 extra
+# passes to clear its overflow on this floorplan; the bound is 60.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # Fillers only. Decap cells placed after detailed routing can break spacing

@@ -448,33 +448,22 @@ dict for {macro_name state} $macro_state {
 # =============================================================================
 # Wide register leaves
 # =============================================================================
-# The clustering's diameter bounds most leaves, but the tree step still left
-# a leaf of 12 row-table buffer registers spread over 98 um (half perimeter)
-# in run G1, and its routed wire gave 11 of them 85.8 ps of clock slew at TT
-# against 60 ps. A tighter diameter (20 um) or a cluster size of 8 still left
-# a 73 um leaf on the same clock. Here each leaf that clocks only registers
-# and whose sinks spread over leaf_split_trigger um (half perimeter) is cut
-# at the widest gap along its longer side, again until every part is within
-# leaf_split_spread um, the clustering's diameter in CTS_ARGS. The trigger
-# was 60 um, and run M1 still missed the clock slew limit at TT on 8 pins of
-# the row table's f3_row registers (78.8 ps). Run M2's tree, of the same
-# RTL, held 16 leaves of the row-table buffer's gated clock with 12
-# registers each over 33 to 41 um, which that trigger passed over, so leaves
-# are now cut from 35 um. Every clock buffer whose net clocks only
-# registers is taken as a leaf, whatever its name: the tree builder names
-# the register tree's leaf buffers clkbuf_leaf_*, but the last buffers of a
-# gated clock's tree clkbuf_N_M_0_* or clkbuf_N_M__f_*, and in run M4, whose
-# cut took only the first kind, one such buffer of queue entry 8's gated
-# clock drove 13 registers over 89.7 um, and one of its pins read 74.0 ps of
-# clock slew at TT against 60 ps. A buffer that drives another buffer or a
-# clock gate is not a leaf and is passed over; a dummy load does not count
-# (leaf_dummy_load below). The
-# part nearest the leaf buffer keeps it, and each other part gets a copy of
-# that buffer, driven from the same net, at the part's centroid. The copy
-# sits one buffer below the same net, as the leaf buffer does, so its sinks'
-# arrival stays near the leaf's (a prototype of this cut on run G1's tree
-# database: sink slew 50.0 to 44.2 ps at SS on the placement estimate, the
-# moved sinks at 430.0 ps within the leaf's 419.6 to 430.8 ps).
+# The clustering's diameter bounds most leaves, but the tree builder can
+# still leave a leaf whose registers spread far wider, and such a leaf's
+# routed wire misses the 60 ps clock slew limit at TT; a tighter diameter or
+# a smaller cluster size did not bound it. Here each leaf that clocks only
+# registers and whose sinks spread over leaf_split_trigger um (half
+# perimeter) is cut at the widest gap along its longer side, again until
+# every part is within leaf_split_spread um, the clustering's diameter in
+# CTS_ARGS. Every clock buffer whose net clocks only registers is taken as a
+# leaf, whatever its name: the tree builder names the register tree's leaf
+# buffers clkbuf_leaf_*, and the last buffers of a gated clock's tree
+# clkbuf_N_M_0_* or clkbuf_N_M__f_*. A buffer that drives another buffer or
+# a clock gate is not a leaf and is passed over; a dummy load does not count
+# (leaf_dummy_load below). The part nearest the leaf buffer keeps it, and
+# each other part gets a copy of that buffer, driven from the same net, at
+# the part's centroid. The copy sits one buffer below the same net, as the
+# leaf buffer does, so its sinks' arrival stays near the leaf's.
 
 set leaf_split_trigger 35.0
 set leaf_split_spread 30.0
@@ -509,10 +498,9 @@ proc leaf_parts {points limit} {
 }
 
 # The tree builder balances a leaf's load with a dummy load, an inverter
-# named clkload* whose output drives nothing; in run M4 the leaf of queue
-# entry 8 above held one (clkload351, INVx5) beside its 13 registers, which
-# kept it from being taken as a leaf of registers only. A dummy load stays
-# on the leaf buffer's net and counts neither as a sink nor against the cut.
+# named clkload* whose output drives nothing, which would keep a leaf of
+# registers from being taken as one. A dummy load stays on the leaf buffer's
+# net and counts neither as a sink nor against the cut.
 proc leaf_dummy_load {inst} {
   if {![string match clkload* [$inst getName]]} { return 0 }
   foreach iterm [$inst getITerms] {

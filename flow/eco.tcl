@@ -131,20 +131,13 @@ foreach inst [$block getInsts] {
 
 set eco_slew_target 300.0
 
-# A resized driver's net is routed again in step 6, and the new wire can
-# read far slower than the one that the trial was timed on. In run M4, with
-# drivers taken and sized at 300 ps, three of them that the step had sized
-# to 283.7 to 298.7 ps read 329.3 to 373.9 ps on the second route's
-# extraction. Run M5 took drivers of loads over 280 ps and sized them for
-# 240 ps to leave room for that: it resized 65 (30 in run M4), many to
-# BUFx24, and on the second route's extraction their nets read up to twice
-# the trial's figure (place13198, BUFx3 to BUFx12: 237.0 ps on the trial,
-# 466.7 ps routed; place10742, BUFx3 to BUFx8: 238.8 to 440.3 ps), 135
-# pins stood over 300 ps (run M4: 58) and setup at SS read -81.8 ps (run
-# M4: -16.1 ps). Why the routes of those nets came out so slow was not
-# traced. The step keeps run M4's thresholds: drivers of loads over the
-# target, sized for the target; buffering takes the same threshold. The
-# input nets of a resized cell are held to the target.
+# A resized driver's net is routed again in step 6, and the routed wire can
+# read much slower than the wire that the trial was timed on (the design
+# review, finding W8). Selecting drivers below the target and sizing them
+# for a lower target resizes more drivers, and so routes more nets again,
+# and left more pins over the limit; so drivers of loads over the target are
+# sized for the target, and buffering takes the same threshold. The input
+# nets of a resized cell are held to the target.
 set eco_slew_select 300.0
 set eco_slew_resize 300.0
 set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]

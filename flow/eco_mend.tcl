@@ -31,21 +31,13 @@ file delete -force {*}[glob -nocomplain $::env(REPORTS_DIR)/eco_route_\[234\]*.r
 # Passes of the second route, and the neighbourhood of each marker: cells
 # in the marker's rows within 1.0 um, and in the rows above and below within
 # 0.5 um. Clock nets are routed again only where a marker names them.
-# In run G1 the second route stopped at its ninth pass (8, counted from 0)
-# with one M3 spacing marker, a via of net _046122_ on the first M2 track
-# above a macro's obstruction, which had stood through its "stubborn tiles"
-# passes 6 and 8; a fresh route of the same nets, up to three times, gave
-# the marker back each time (probe after run G1), since every fresh route
-# starts again at the router's first, narrow passes; the marker cleared at
-# pass 11 of a longer route. The passes go on to pass 32 (counted from 0),
-# and stop as soon as no marker is left. Later passes rip up wider regions
-# and made things worse twice: in run M4 the slew round's route had 2
-# markers after passes 30 to 32, then 19 after pass 33, 162 after pass 49
-# and 419 at its end (pass 64), and in run M5 the first mend had 2 after
-# passes 6 to 32, then 13 after pass 33, 90 after pass 49 and 332 at pass
-# 64; in both, the later mends start from that state. A marker that stands
-# through pass 32 is left to the next mend, with a wider neighbourhood
-# and, at a macro edge, a keep-out.
+# A fresh route starts again at the router's first, narrow passes, so a
+# marker beside a macro's obstruction can need the later passes that rip up
+# wider regions; those passes also spread markers over a region that a route
+# of a few nets had left with one or two, so each mend's route goes on to
+# pass 32 (counted from 0) and stops as soon as no marker is left. A marker
+# that stands through pass 32 is left to the next mend, with a wider
+# neighbourhood and, at a macro edge, a keep-out.
 set mend_route_passes 32
 set mend_same_row_gap 1.0
 set mend_other_row_gap 0.5
