@@ -620,3 +620,31 @@ proc eco_edge_keepouts {block markers keys_name} {
   }
   return $made
 }
+
+# Takes out the M2 keep-outs that global_route.tcl puts along every macro's
+# top and bottom edge, once the last route has run, so that the final
+# database holds no obstruction of the flow's own. Returns how many.
+proc eco_remove_macro_edge_keepouts {block} {
+  set layer [[[ord::get_db] getTech] findLayer M2]
+  if {$layer eq "NULL"} { error "eco: no layer M2" }
+  set depth [$layer getPitch]
+  set bands [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict set bands [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]] 1
+    dict set bands [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]] 1
+  }
+  set gone {}
+  foreach obs [$block getObstructions] {
+    set b [$obs getBBox]
+    if {[$b getTechLayer] ne $layer} continue
+    if {[dict exists $bands [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]]} {
+      lappend gone $obs
+    }
+  }
+  foreach obs $gone {
+    odb::dbObstruction_destroy $obs
+  }
+  return [llength $gone]
+}

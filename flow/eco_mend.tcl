@@ -13,7 +13,10 @@
 # target are buffered as in eco.tcl and hold is repaired as there, the new
 # cells legalised with every other cell held, the changed nets routed
 # (eco_route_3.rpt) and mended as above (eco_route_4.rpt), and, if no
-# router marker is left, the database written and extracted again.
+# router marker is left, the database written and extracted again. That
+# round runs once more if its own extraction still has a load over the
+# target or hold under the trigger (eco_route_3_round2.rpt and
+# eco_route_4_round2.rpt).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -207,19 +210,32 @@ set mend_macro_hold_extra 10
 # above zero, since sign-off's extraction may read it a little lower.
 set mend_hold_trigger 1.0
 set slew_scenes [list [sta::find_scenes slow] [sta::find_scenes fast]]
-unset_case_analysis [get_ports scan_en]
-set over 0
-foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  if {[eco_pin_slew $pin $slew_scenes] > $mend_slew_target} { incr over }
-}
-set hold_wns [sta::worst_slack -corner fast -min]
-set hold_failing [sta::endpoint_violation_count min]
-set_case_analysis 0 [get_ports scan_en]
-puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after the second route"
-puts [format "eco_mend.tcl: hold at FF with scan_en free after the second route: WNS %.1f ps, %d endpoints failing" \
-        $hold_wns $hold_failing]
+# A round buffers on an estimate of the nets that it changes, and a net that
+# it routes again among the kept wires can come out much longer than its
+# estimate: in run M6 the round buffered net12814 (a BUFx2 with three loads)
+# at 146.3 ps on the estimate, and its route of 177.0 um read 397.4 ps at SS
+# at sign-off. So the round is judged again on the extraction of its own
+# route, and runs once more while pins stand over the target or hold under
+# the trigger there, up to mend_slew_rounds rounds. A round that leaves
+# router markers ends the rounds, with its changes not written.
+set mend_slew_rounds 2
+for {set slew_round 1} {$slew_round <= $mend_slew_rounds} {incr slew_round} {
+  set when [expr {$slew_round == 1 ? "after the second route" : "after slew and hold round [expr {$slew_round - 1}]"}]
+  unset_case_analysis [get_ports scan_en]
+  set over 0
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    if {[eco_pin_slew $pin $slew_scenes] > $mend_slew_target} { incr over }
+  }
+  set hold_wns [sta::worst_slack -corner fast -min]
+  set hold_failing [sta::endpoint_violation_count min]
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF $when"
+  puts [format "eco_mend.tcl: hold at FF with scan_en free $when: WNS %.1f ps, %d endpoints failing" \
+          $hold_wns $hold_failing]
 
-if {$over > 0 || $hold_wns < $mend_hold_trigger} {
+  if {$over == 0 && $hold_wns >= $mend_hold_trigger} break
+  set round_third [expr {$slew_round == 1 ? $third : "[file rootname $third]_round$slew_round.rpt"}]
+  set round_fourth [expr {$slew_round == 1 ? $fourth : "[file rootname $fourth]_round$slew_round.rpt"}]
   remove_fillers
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -232,7 +248,8 @@ if {$over > 0 || $hold_wns < $mend_hold_trigger} {
     lappend held [$inst getName]
   }
   if {$over > 0} {
-    set buffering [eco_buffer_long_nets $block $slew_scenes $mend_slew_target eco_mend 1]
+    set buffering [eco_buffer_long_nets $block $slew_scenes $mend_slew_target \
+                     [expr {$slew_round == 1 ? "eco_mend" : "eco_mend$slew_round"}] 1]
     puts "eco_mend.tcl: [lindex $buffering 0] nets with loads over $mend_slew_target ps at SS or FF, [lindex $buffering 1] buffered, [lindex $buffering 2] left"
   }
   if {$hold_wns < $mend_hold_trigger} {
@@ -265,8 +282,8 @@ if {$over > 0 || $hold_wns < $mend_hold_trigger} {
   }
   set destroyed [eco_destroy_wires $block $changed_nets]
   puts "eco_mend.tcl: [llength $changed_nets] changed nets to route again ($destroyed wires removed)"
-  set markers [eco_route_retry $block $third $round_route_passes 4 1.0]
-  set markers [mend_rounds $block $markers $fourth $mend_route_passes \
+  set markers [eco_route_retry $block $round_third $round_route_passes 4 1.0]
+  set markers [mend_rounds $block $markers $round_fourth $mend_route_passes \
                  $mend_same_row_gap $mend_other_row_gap $mend_rounds]
 
   filler_placement $::env(FILL_CELLS)
@@ -275,20 +292,21 @@ if {$over > 0 || $hold_wns < $mend_hold_trigger} {
   puts "eco_mend.tcl: [llength $markers] router markers left after the slew and hold round"
 
   if {[llength $markers] > 0} {
-    puts "eco_mend.tcl: the slew and hold round left [llength $markers] router markers, so its changes are not written; the database from the second route stands"
+    puts "eco_mend.tcl: slew and hold round $slew_round left [llength $markers] router markers, so its changes are not written; the database written before it stands"
+    break
   } else {
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef_after
-    eco_time "after the slew and hold round" $spef_after
+    eco_time "after slew and hold round $slew_round" $spef_after
     unset_case_analysis [get_ports scan_en]
     set over 0
     foreach pin [get_pins -hierarchical * -filter "direction == input"] {
       if {[eco_pin_slew $pin $slew_scenes] > $mend_slew_target} { incr over }
     }
     set_case_analysis 0 [get_ports scan_en]
-    puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after the slew and hold round"
+    puts "eco_mend.tcl: $over pins over $mend_slew_target ps at SS or FF after slew and hold round $slew_round"
     report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
     report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
   }

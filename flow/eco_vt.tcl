@@ -713,5 +713,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+# No route follows this round, so the M2 keep-outs along the macros' edges
+# (global_route.tcl) are taken out.
+puts "eco_vt: [eco_remove_macro_edge_keepouts [ord::get_db_block]] M2 keep-outs along the macros' edges taken out"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -17,6 +17,52 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 
+# =============================================================================
+# M2 keep-out along the macros' top and bottom edges
+# =============================================================================
+# The SRAM macros obstruct M1 to M4 over their whole outline. A wire on the
+# first M2 track beside a macro's top or bottom edge clears the M2
+# obstruction, but a via from it to M3 puts its M3 pad within M3 spacing of
+# the macro's M3 obstruction, and the router's mends then cannot move it:
+# the ECO stage's markers of the design review's finding W9 (run M5, net
+# _014550_ at bank 2's top edge, y 86.184 um) and run M6's first ECO route
+# (net _021193_, an M2 wire on y 86.211 um from x 83.169 to 99.621 um along
+# the same edge, its VIA23 at x 83.169 um 13 nm from the obstruction) are of
+# this kind. An M2 obstruction one M2 pitch deep along every macro's top and
+# bottom edge keeps that track free from the first route on. The ECO
+# stage's routes source this file again, so a keep-out already in the
+# database is not made twice.
+proc ::macro_edge_keepouts {} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer M2]
+  if {$layer eq "NULL"} { error "global_route.tcl: no layer M2" }
+  set depth [$layer getPitch]
+  set have [dict create]
+  foreach obs [$block getObstructions] {
+    set b [$obs getBBox]
+    if {[$b getTechLayer] ne $layer} continue
+    dict set have [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] 1
+  }
+  set made 0
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    set box [$inst getBBox]
+    foreach rect [list \
+        [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]] \
+        [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]] {
+      if {[dict exists $have $rect]} continue
+      odb::dbObstruction_create $block $layer {*}$rect
+      dict set have $rect 1
+      incr made
+    }
+  }
+  if {$macros == 0} { error "global_route.tcl: no macro found for the edge keep-outs" }
+  puts "global_route.tcl: $made M2 keep-outs made along the top and bottom edges of $macros macros"
+}
+::macro_edge_keepouts
+
 # Layer capacitance as the routed extraction gives it
 source [file join [file dirname [info script]] wire_rc.tcl]
 
@@ -26,6 +72,18 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 # The map is written from the router's own usage, before any repair moves a
 # cell. Slew and capacitance are repaired with scan_en free, so that its
 # buffer tree and the shift paths count too.
+#
+# Slew is repaired to 20% below the 320 ps limit (256 ps), here and once
+# more after the setup rounds below. Nets that reach detailed routing over
+# the limit are left to the ECO stage, which resizes or buffers them and
+# routes them again in a routed block, where a long net comes out on the
+# lower, more resistive layers with more vias and can read slower still
+# (the design review, finding W8). Without the margin and the last repair,
+# 128 pins read over the limit on run M6's routed extraction at SS or FF,
+# up to 364.7 ps; on the global-route estimate of the same netlist, 45 of
+# them read over 320 ps (the setup and hold repairs come after the slew
+# repair), 33 read between 256 and 320 ps, and 50 read less.
+set ::grt_slew_margin 20
 
 set ::congestion_map_script [file join [file dirname [info script]] congestion_map.tcl]
 if {![info exists ::env(CONGESTION_DIR)]} {
@@ -39,7 +97,7 @@ proc ::repair_design_helper {} {
   report_worst_slack -min
   report_tns
   unset_case_analysis [get_ports scan_en]
-  repair_design -verbose
+  repair_design -slew_margin $::grt_slew_margin -verbose
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -108,6 +166,23 @@ proc ::recover_power_helper {} {
     detailed_placement
     puts "global_route.tcl: round $round repair took [expr {[clock seconds] - $start}] s"
   }
+
+  # Slew once more, on the last routes, since the setup and hold repairs
+  # after the first slew repair resize cells and add buffers without
+  # judging the nets' slew against the margin.
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::grt_slew_margin -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "global_route.tcl: after the last slew repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d pins over their slew limit" \
+          [sta::worst_slack -max] [sta::total_negative_slack -max] \
+          [sta::worst_slack -min] [sta::max_slew_violation_count]]
+  global_route -start_incremental
 }
 
 # =============================================================================
