@@ -278,7 +278,8 @@ change was reviewed as the others, by working the failing input and the bound
 of the byte buffer through the specification (section 4.4) and the model. W2
 came from reading the latency measure against the requirements, and changed
 the measure, not the RTL. W3 to W7 came from the logs and databases of runs M1
-to M3, W8 from run M4 and W9 from run M5; they changed the flow alone.
+to M3, W8 from run M4 and W9 from run M5, both traced further on run M6's
+databases; they changed the flow alone.
 
 .. list-table::
    :header-rows: 1
@@ -325,12 +326,12 @@ to M3, W8 from run M4 and W9 from run M5; they changed the flow alone.
      - A mend that leaves markers is repeated with its neighbourhood doubled, up to three times (four from commit 838c411), in both of the stage's mends (flow/eco_mend.tcl). From commit 838c411 a marker left at a macro's top or bottom edge gets, for the later mends, an M3 keep-out along that edge reaching two pitches past the marker, taken out before the database is written.
      - run M3: the first mend took 12 markers to 1, an M3 spacing marker between ``rdata[5]`` of bank 3 and bank 2's top edge, which the wider mends left. Run M4: the first route left 11 markers (8 M2 shorts, 3 M6 end-of-line keep-outs) and the first mend cleared them, so no keep-out was made; routing and DRC passed at sign-off on run M4. Run M5: the keep-out ran in a route for the first time, along bank 2's top edge, and the two markers there stood through it (W9).
    * - W8
-     - The ECO stage's slew and hold round can fail to route its few changed nets. In run M4 it buffered 5 nets over the 300 ps target; its route of 10 nets fell to 12 markers at pass 41, then rose to 419 at pass 64 in one 8 um square near banks 0 and 1, and in each of the four mends the router's passes from the second on left the same 419, so the round's changes were discarded and 8 to 12 pins stayed over the 0.32 ns slew limit at sign-off.
+     - The ECO stage's slew and hold round can fail to route its few changed nets. In run M4 it buffered 5 nets over the 300 ps target; its route of 10 nets fell to 12 markers at pass 41, then rose to 419 at pass 64 in one 8 um square near banks 0 and 1, and in each of the four mends the router's passes from the second on left the same 419, so the round's changes were discarded and 8 to 12 pins stayed over the 0.32 ns slew limit at sign-off. The nets that the stage changes also read far slower once routed than the estimate or trial on which they were changed (run M5: ``place13198`` 237.0 ps on the trial, 466.7 ps routed; run M6: ``net12814`` 146.3 ps on the estimate, 397.4 ps at sign-off).
      - serious
-     - The round's route ends after pass 8 and every mend's after pass 32 (commits d9c0f7c and fde8495), since the passes after 32 made the route worse wherever they ran (run M4's round; run M5's first mend: 2 markers after passes 6 to 32, 332 at pass 64). Run M5 also took the first round's drive-strength step from 280 ps and sized for 240 ps, to leave room for the reroute; the 65 rerouted nets of resized drivers then read up to twice the trial (``place13198``: 237.0 to 466.7 ps) and 135 pins stood over 300 ps after the second route, so the step is back at 300 ps (commit 1d2838f). The stage keeps the second route's database when the round leaves markers. Why the router's later passes and the rerouted long nets come out so slow was not traced.
-     - run M4: sign-off's ``electrical`` check failed (worst ``place10746/A`` 0.358 ns at SS). Run M5 (stopped in the ECO stage, no sign-off): the round's route went from 1,937 markers to 7 by pass 5 and held there to pass 8, without run M4's rise, and stood at 7 with the two markers of W9; its sign-off found 75, 67 and 111 pins over 0.32 ns at SS, TT and FF (worst ``place10671/A`` 0.478 ns); listed in signoff/pending
+     - The round's route ends after pass 8 and every mend's after pass 32 (commits d9c0f7c and fde8495), since the passes after 32 made the route worse wherever they ran; the drive-strength step stays at 300 ps (commit 1d2838f), since sizing at 280/240 ps in run M5 resized 65 drivers and made slew worse. Cause, traced on run M6's databases (runs/m6_clean_build.rst, section 4): a net routed again among the kept wires of a routed block comes out lower and longer (26 resized drivers' nets: 27% more wire on M2 and M3, 27% more vias; ``net12814``: 177.0 um for a Steiner length of about 90 um), so the stage's result depends on how few nets reach it, and 130 pins reached it over the limit in run M6. From commit a23315b, global route repairs slew to 20% below the limit (256 ps), again after its setup rounds (of run M6's 128 routed pins over the limit, 78 read over 256 ps on the global-route estimate), and the ECO stage's slew and hold round runs a second time if its own extraction still has a load over the target.
+     - run M4: sign-off's ``electrical`` check failed (worst ``place10746/A`` 0.358 ns at SS). Run M5: 75, 67 and 111 pins over 0.32 ns (worst ``place10671/A`` 0.478 ns). Run M6 (commit dfa7010): 3 pins of ``net12814`` over 0.32 ns at each corner (0.397 ns at SS); listed in signoff/pending. The global-route margin, the repeated round and the keep-outs of W9 have not run in a build to sign-off (runs/m6_clean_build.rst, section 5, gives the probe of a23315b on run M6's tree database).
    * - W9
      - A router marker on a long net at a macro's edge can stand through every mend. In run M5 two M3 markers of net ``_014550_`` (10 loads over 49 by 33 um) at bank 2's top edge, one spacing to the macro's obstruction at (89.89, 86.18) um and one short to ``net9692`` at (99.47, 86.12) um, stood unchanged through four mends of 7 to 57 nets; the spacing marker lies inside the M3 keep-out that the last three mends set along that edge.
      - serious
-     - None yet. The marker's cause in the router's guides or pin access was not traced; a mend that gives the net new guides away from the edge is the next step.
-     - run M5: ``eco_route_2.rpt`` to ``eco_route_2_4.rpt``; sign-off's routing check found no violation on that database and DRC was clean on its 92 windows, so no pending row; the finding stays open
+     - Cause, traced on run M6's first ECO route, whose one M3 marker lay on the same edge (runs/m6_clean_build.rst, section 4): net ``_021193_`` ran an M2 wire on the first M2 track above the edge (y 86.211 um, 27 nm above the obstruction), and its VIA23 there put an M3 pad 13 nm from the macro's M3 obstruction, which covers the whole outline from M1 to M4. An M3 keep-out leaves that M2 track free, so it did not help. From commit a23315b, global route puts an M2 keep-out one M2 pitch deep along every macro's top and bottom edge, which stands through every route and is taken out after the last one (the threshold-voltage round).
+     - run M5: ``eco_route_2.rpt`` to ``eco_route_2_4.rpt``; sign-off's routing check found no violation on that database. Run M6: the marker came in the first ECO route and its first mend cleared it. The keep-out has not run in a build to sign-off; the finding stays open until one does.

@@ -555,7 +555,10 @@ The plan follows the data flow west to east, with north at the top.
 
 Signals route on M1 to M7, M1 to M4 are blocked over the macros, and M8 and M9
 carry power. Every macro has a keep-out of 2 um in which the placement rows
-are cut. The macro rows of run E13 are listed below. Both start at x = 32.994
+are cut. From global route to the last route of the ECO stage, M2 is also
+blocked one M2 pitch (36 nm) above each macro's top edge and below its
+bottom edge, so that no via from M2 puts an M3 pad within spacing of the
+macro's M3 obstruction (design review, W9). The macro rows of run E13 are listed below. Both start at x = 32.994
 um, where the bank row is centred in the core and snapped to the site.
 
 =================  ==================  ==================  ================================

@@ -52,7 +52,10 @@ the 12th extra pass. M4's figures are sign-off's, with SIGNOFF FAIL on slew
 and clock slew; its overflow cleared at the 10th extra pass. M5's figures
 are sign-off's, with SIGNOFF FAIL on setup and slew, on a database whose
 mend stage ran from a second commit and whose slew round was cut short by
-hand (its record); its overflow cleared at the 10th extra pass. Hold is the
+hand (its record); its overflow cleared at the 10th extra pass. M6's
+figures are sign-off's, with SIGNOFF FAIL through the pending row for slack
+that it met, and slew open on three pins of one net; its overflow cleared
+at the 11th extra pass. Hold is the
 count of hold violations at the fast corner. Area is
 standard-cell area without macros. A dash means that the stage did not produce
 the figure.
@@ -95,6 +98,7 @@ M2    Clean build of main                  5bc0664   global route        -14.6  
 M3    Frozen outline, flow fixes           ff52d92   ECO, second route   -4.1       -4.1       1     0         1      -          Clean build of ff52d92
 M4    ECO hold estimate, mend keep-outs    838c411   sign-off            +5.0       0          0     0         0      8,863      Clean build of 838c411
 M5    Gated leaf cut, ECO slew margins     d9c0f7c   sign-off            -7.8       -14.5      0     0         0      8,780      Clean build of d9c0f7c, mend stage of fde8495
+M6    Clean build of main                  dfa7010   sign-off            +9.6       0          0     0         0      8,796      Clean build of dfa7010
 ====  ===================================  ========  ==================  =========  =========  ====  ========  =====  =========  ======================================
 
 The records are in this folder, one file for each run.
