@@ -132,7 +132,7 @@ figure `bench_match_latency_cycles` count from the completing beat. The
 figure from the beat of byte x+16 stays 16 cycles, as the separate figure
 `bench_match_latency_x16_cycles`.
 
-Open (signoff/pending holds each with its figure):
+Open (signoff/pending holds the match latency's rows with their figures):
 - The match latency from the completing beat: 135 cycles in the bench's
   `latency` case against 16, with no bound while the source pauses. Meeting
   it needs an issue stage that does not wait for byte x+16.
@@ -143,9 +143,10 @@ Open (signoff/pending holds each with its figure):
   longer than the estimates on which it changed them (review W8), and 130
   pins reached that stage over the limit in run M6. Commit a23315b repairs
   slew with a 20% margin at global route and repeats the stage's slew and
-  hold round; neither has run in a build to sign-off, and a build that
-  meets slew has to drop the pending row for it, which sign-off otherwise
-  reports.
+  hold round; neither has run in a build to sign-off. The build of main is
+  meant to meet slew, so signoff/pending no longer lists it (from the
+  commit after fe94b8a; fe94b8a lists it with run M6's figure), and a build
+  that misses it fails sign-off on it.
 - The M3 router marker at a macro's top edge (review W9) comes from a via
   on the first M2 track above the macro; commit a23315b keeps that track
   free with an M2 keep-out, not yet built to sign-off.
